@@ -248,7 +248,10 @@ log2 of the register group size: ``vlmul`` 0 to 3 gives L = 0 to 3, and the
 fractional settings 5 to 7 give L = 0. The reset vtype has ``vill`` set, and
 an instruction under ``vill`` is cracked with L = 0. For memory kinds the
 data group of a unit-stride or strided access is EMUL = LMUL * EEW / SEW, so
-L_mem = L + ``eew`` - ``vsew``, clamped to 0 to 3.
+L_mem = S + ``eew`` - ``vsew``, clamped to 0 to 3, where S is the signed
+log2 of LMUL (``vlmul`` 0 to 3 gives 0 to 3, and 5 to 7 give -3 to -1; S is 0
+under ``vill``). A unit-stride load with EEW 16 under e8 and mf2, for example,
+has L_mem = -1 + 1 - 0 = 0 and is one micro-op.
 
 Each instruction gives 2^C micro-ops, numbered j = 0 to 2^C - 1. Each operand
 has a group of 2^G registers. The register of an operand in micro-op j is its

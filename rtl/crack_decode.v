@@ -26,29 +26,31 @@ module crack_decode (
   wire [2:0] vlmul = vtype[2:0];
   wire [1:0] group_log = (vill || vlmul[2]) ? 2'd0 : vlmul[1:0];
 
-  // Memory group log for each vsew and group log, clamped to 0 to 3
-  reg     [31:0] memory_table;
+  // Memory group log for each vsew and vlmul, clamped to 0 to 3
+  // A fractional vlmul (5 to 7) counts as -3 to -1 here, so that a wider EEW under mf2 still fits one register.
+  reg     [63:0] memory_table;
   integer        sew_index;
-  integer        group_index;
+  integer        lmul_index;
   integer        sum;
 
   always @* begin
     for (sew_index = 0; sew_index < 4; sew_index = sew_index + 1) begin
-      for (group_index = 0; group_index < 4; group_index = group_index + 1) begin
-        sum = group_index + {29'd0, eew} - sew_index;
+      for (lmul_index = 0; lmul_index < 8; lmul_index = lmul_index + 1) begin
+        sum = ((lmul_index > 3) ? lmul_index - 8 : lmul_index) + {29'd0, eew} - sew_index;
         if (sum < 0) begin
-          memory_table[8*sew_index + 2*group_index +: 2] = 2'd0;
+          memory_table[16*sew_index + 2*lmul_index +: 2] = 2'd0;
         end else if (sum > 3) begin
-          memory_table[8*sew_index + 2*group_index +: 2] = 2'd3;
+          memory_table[16*sew_index + 2*lmul_index +: 2] = 2'd3;
         end else begin
-          memory_table[8*sew_index + 2*group_index +: 2] = sum[1:0];
+          memory_table[16*sew_index + 2*lmul_index +: 2] = sum[1:0];
         end
       end
     end
   end
 
   // A vtype in effect has vill set or a vsew of 0 to 3, so vtype[5] is always clear here.
-  wire [1:0] memory_log = memory_table[8*vsew + 2*group_log +: 2];
+  wire [2:0] memory_lmul = vill ? 3'd0 : vlmul;
+  wire [1:0] memory_log = memory_table[16*vsew + 2*memory_lmul +: 2];
   wire [1:0] index_log = (memory_log > group_log) ? memory_log : group_log;
   wire [1:0] whole_log = eew[2] ? 2'd3 : eew[1:0];
 
