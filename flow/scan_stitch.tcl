@@ -148,22 +148,41 @@ proc port_net {name} {
 
 # Scan outputs are tied low in the RTL: the tie cell goes, and the port
 # joins the last flop's output net.
+# The port's old net is left with no load, so its drivers go with it: the
+# synthesis port buffer and the tie behind it. A buffer kept on the old net
+# would drive a net of the port's name, which the netlist writer joins to the
+# port, and the port would have two drivers.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
 proc drive_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach term [$old getITerms] {
-        set inst [$term getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_unloaded $old
   }
   $bterm connect $net
 }
