@@ -188,12 +188,14 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $delayed]} {
     break
   }
+  # A net named as its buffer would make the SPEF reader take the net's
+  # nodes for the buffer's pins, so the names differ
   foreach {tap value} $delayed {
     set input [[$block findInst $tap] findITerm A]
     lassign [clock_pin_location $input] x y
     set name ${tap}_delay_$round
     insert_buffer -load_pins [list [iterm_name $input]] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_clock
   }
 }
 
@@ -256,7 +258,7 @@ dict for {net iterms} $slow {
   lassign [centroid [lmap iterm $iterms {list $iterm {*}[clock_pin_location $iterm]}]] x y
   insert_buffer -load_pins [lmap iterm $iterms {iterm_name $iterm}] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_slew_buffer_$index -net_name clock_slew_buffer_$index
+    -buffer_name clock_slew_buffer_$index -net_name clock_slew_buffer_${index}_clock
   incr index
 }
 puts "[dict size $slow] clock nets buffered for slew"

@@ -1,7 +1,6 @@
 # ECO on the routed database: the last setup, hold and slew misses repaired in
 # place, and only the changed nets routed again
 source flow/corners.tcl
-source flow/macro_clock.tcl
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
@@ -11,12 +10,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# Parasitics: sign-off's extraction of this database when it has run, else
-# our own
+# Parasitics: sign-off's extraction when it is newer than this database,
+# else our own
 set sources {}
 foreach corner [sta::scenes] {
   set spef $::env(SIGNOFF_PARASITICS_DIR)/$corner.spef
-  if {![file exists $spef]} {
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/6_final.odb]} {
     set spef $build_dir/6_final.spef
   }
   read_spef -corner $corner $spef
@@ -38,7 +37,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # Cells as routed, to tell afterwards what the repair changed
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair
@@ -56,7 +55,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -70,8 +69,26 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of changed cells lose their wires, so that both routers take them again
+# Nets of changed cells lose their wires, so that both routers take them
+# again, and so do the nets that the detailed router left markers on, which
+# also lose any non-default rule
 set rerouted {}
+if {[file exists $report_dir/route_drc.rpt]} {
+  set drc [open $report_dir/route_drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[regexp {srcs:.*net:(\S+)} $line -> name] && ![dict exists $rerouted $name]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted $name 1
+        $net setNonDefaultRule NULL
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  close $drc
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -86,9 +103,13 @@ foreach inst $changed {
 puts "[llength $changed] cells changed, [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set_thread_count $::env(NUM_THREADS)
+# The detailed router takes minutes however small the change, so it runs
+# only when some net lost its wires
+if {[dict size $rerouted]} {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set_thread_count $::env(NUM_THREADS)
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -55,12 +55,11 @@ if errors:
 result.write(gds_file)
 print(f"wrote {gds_file}: {result.cells()} cells")
 
-# Picture of the routed layout: the wires, with cells as outlines
+# Picture of the routed layout: the wires and the cells beneath them
 view = pya.LayoutView()
 view.load_layout(gds_file, False)
 view.load_layer_props(os.path.join(os.path.dirname(os.environ["KLAYOUT_TECH"]), "asap7.lyp"))
-view.set_config("background-color", "#ffffff")
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(picture_file, 1600, 1600)
 print(f"wrote {picture_file}")

@@ -305,7 +305,7 @@ proc delay_root {group buffer_cell name} {
   lassign [clock_pin_location $root] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -load_pins [list [dict get $group root]] -buffer_cell $buffer_cell \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_clock
 }
 
 proc clock_targets {clock_name} {

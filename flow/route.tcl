@@ -9,10 +9,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# Trunk wires at double width and spacing
-# The trunk nets run up to 100 um between single buffers, so their
-# resistance and coupling count more than a leaf's.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk wires at double spacing
+# The trunk nets run up to 100 um between single buffers, so their coupling
+# counts more than a leaf's. Double width broke the kit's rectangle-only rule
+# at the trunk's jogs and vias on M2, M4 and M5, so the width stays single.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$block getNets] {
   if {[regexp {^clock_(root|branch_.*|tap_[0-9]+)_clock$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -65,8 +66,12 @@ write_db $build_dir/7_1_global_route.odb
 check_antennas -report_file $report_dir/route_antennas_global.txt
 
 # Detailed route
+# The router's stubborn-tile passes, from the eleventh on, grew past the
+# machine's 47 GB on this block and were killed, so the passes end before
+# them and the markers left are counted below.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/7_route_maze.log -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/7_route_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set_thread_count $::env(NUM_THREADS)
 check_antennas -report_file $report_dir/route_antennas.txt
 

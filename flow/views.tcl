@@ -104,12 +104,28 @@ set ordered [lsort -command {apply {{a b} {
 if {[llength $ordered] != [llength [dict keys $keys]]} {
   error "the abstract has [llength $ordered] pins and the design [llength [dict keys $keys]]"
 }
+# The abstract's obstructions cover the bounding box, so each is cut to the
+# L, and the notch stays free for the dispatch block
+set dbu [$block getDbUnitsPerMicron]
+set width [format %g [expr {double([$die dx]) / $dbu}]]
+set height [format %g [expr {double([$die dy]) / $dbu}]]
+set notch_x [format %g [expr {double($inner_x) / $dbu}]]
+set notch_y [format %g [expr {double($inner_y) / $dbu}]]
+set outline {}
+foreach line $tail {
+  if {[regexp {^(\s+)RECT\s+0 0 (\S+) (\S+) ;$} $line -> indent x y] && $x == $width && $y == $height} {
+    lappend outline "${indent}RECT  0 0 $width $notch_y ;" "${indent}RECT  0 $notch_y $notch_x $height ;"
+  } else {
+    lappend outline $line
+  }
+}
+
 set lef [open $views_dir/$design.lef w]
 puts $lef [join $head "\n"]
 foreach pin $ordered {
   puts $lef [join [dict get $pins $pin] "\n"]
 }
-puts -nonewline $lef [join $tail "\n"]
+puts -nonewline $lef [join $outline "\n"]
 close $lef
 file delete $views_dir/abstract.lef
 

@@ -48,8 +48,13 @@ set_propagated_clock [all_clocks]
 set_cmd_units -time ps
 
 # Parasitics from the flow's SPEF, else estimated from placement
+# A SPEF line that the reader cannot place leaves its net partly annotated, and
+# so fails the report
+set spef_warnings {}
 if {[info exists ::env(CLOCK_SPEF)]} {
+  utl::teeStringBegin
   read_spef $::env(CLOCK_SPEF)
+  set spef_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} [utl::teeStringEnd]]
   set parasitics "SPEF $::env(CLOCK_SPEF)"
 } elseif {[info exists ::env(CLOCK_DB)]} {
   source $platform/setRC.tcl
@@ -125,13 +130,16 @@ set skew [expr {$latest - $earliest}]
 set insertion_limit 350.0
 set skew_limit 80.0
 set verdict PASS
-if {$insertion > $insertion_limit || $skew > $skew_limit} {
+if {$insertion > $insertion_limit || $skew > $skew_limit || [llength $spef_warnings]} {
   set verdict FAIL
 }
 
 set lines {}
 lappend lines "core_clk at $corner on $design"
 lappend lines "parasitics: $parasitics"
+if {[llength $spef_warnings]} {
+  lappend lines "SPEF lines not annotated: [llength $spef_warnings], first [lindex $spef_warnings 0]"
+}
 lappend lines "arrival: latest rising edge, with the derates of $::env(CLOCK_SDC)"
 lappend lines [format "registers: %d, from %.1f to %.1f ps, mean %.1f ps" [dict size $flop_arrival] {*}[summary [dict values $flop_arrival]]]
 if {[dict size $macro_arrival]} {
