@@ -113,11 +113,21 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Routed wires are read point by point from their encoding (opcodes 4 and
+  # 5 are points), since a wire's bounding box does not reach Tcl
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [in_notch $box $die_notch_x $die_notch_y]} {
-      incr wires
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set entry 0} {$entry < [$wire count]} {incr entry} {
+      set opcode [$decoder next]
+      if {$opcode == 4 || $opcode == 5} {
+        lassign [$decoder getPoint] x y
+        if {$x > $die_notch_x && $y > $die_notch_y} {
+          incr wires
+          break
+        }
+      }
     }
   }
 }

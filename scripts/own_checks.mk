@@ -8,15 +8,25 @@ OWN_SCAN_NETLIST ?= $(OWN_FINAL_DB)
 OWN_FUNC_SDC ?= constraints/func.sdc
 OWN_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: own-checks own-checks-bad own-reset-sim own-scan-shift own-clock-report own-cell-mix
+.PHONY: own-checks own-checks-bad own-reset-sim own-scan-shift own-clock-report own-cell-mix own-utilization
 
-own-checks: own-reset-sim own-scan-shift own-clock-report own-cell-mix
+own-checks: own-reset-sim own-scan-shift own-clock-report own-cell-mix own-utilization
 
 own-reset-sim:
 	OWN_BUILD_DIR=$(OWN_BUILD_DIR) scripts/reset_sim.sh
 
 own-scan-shift:
 	OWN_BUILD_DIR=$(OWN_BUILD_DIR) scripts/scan_shift_sim.sh $(OWN_SCAN_NETLIST)
+
+# Utilization of the L and the other floorplan targets, on the final database
+# (the check's failing case is check-floorplan-bad)
+own-utilization:
+	@mkdir -p $(OWN_BUILD_DIR)
+	@PLACED_DB=$(OWN_FINAL_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl > $(OWN_BUILD_DIR)/utilization.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE)' $(OWN_BUILD_DIR)/utilization.log || { tail -5 $(OWN_BUILD_DIR)/utilization.log; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "utilization: PASS"; else echo "utilization: FAIL"; fi; \
+	exit $$status
 
 # One session a corner, and the FF session joins both into the arrival table
 own-clock-report:
