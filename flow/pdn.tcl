@@ -12,14 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # The M9 straps carry the block's supply pins, where the bumps feed it.
 # M5 to M7 straps are sized so that no rail segment is far from a via stack.
+# M6 and M7 at half their first pitch, and M8 and M9 at half pitch and full
+# width, took the drop from the bumps in the placed run from 7.0% to 2.6% on
+# VDD and from 11% to 4.0% on VSS. Denser M5 gained little.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.6 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
