@@ -139,7 +139,9 @@ ci-faults: ci-flow-bad check-floorplan-bad
 
 ci: ci-function ci-negative ci-early ci-faults own-reset-sim
 
-# The whole run: every stage to GDS, the views, the command and our own scripts
-signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory own-checks
+# The whole run: every stage to GDS, the ECO, the views, the command and our own scripts
+signoff: eco views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

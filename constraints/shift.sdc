@@ -54,3 +54,11 @@ set_input_delay {*}$ring -max 500 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # The synchronisers take a reset edge at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Crossings
+# In shift every flop loads its scan input, so a functional path from one
+# clock into the other ends on a D pin that captures nothing. These are the
+# crossings that the functional mode bounds with set_max_delay. Scan paths
+# between the clocks end on SI pins and keep their hold checks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ring.free_copy*_reg/D u_ring.log_copy*_reg/D u_ring.queue_copy*_reg/D u_ring.u_core_running_sync.first_stage*_reg/D u_ring.u_count_acknowledge_sync.first_stage*_reg/D u_ring.u_ring_running_echo_sync.first_stage*_reg/D}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_ring.dispatch_hold_reg/D u_ring.rename_width*_reg/D u_ring.u_core_running_echo_sync.first_stage*_reg/D u_ring.u_count_request_sync.first_stage*_reg/D u_ring.u_mode_toggle_sync.first_stage*_reg/D u_ring.u_ring_running_sync.first_stage*_reg/D}]

@@ -42,9 +42,10 @@ export GDS_ALLOW_EMPTY := fakeregfile_.*
 # ECO parasitics from sign-off, when it has run
 export SIGNOFF_PARASITICS_DIR := build/signoff/$(DESIGN)/parasitics
 
-.PHONY: cts route final gds eco views
+.PHONY: cts global_route route final gds eco views
 
 cts: $(BUILD_DIR)/6_cts.odb
+global_route: $(BUILD_DIR)/7_1_global_route.odb
 route: $(BUILD_DIR)/7_route.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -55,18 +56,22 @@ BACKEND_TCL := flow/corners.tcl
 CORNER_SETTINGS := DESIGN SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF CELL_LEF_FILES NUM_THREADS
 
 $(eval $(call stamp,cts,$(BUILD_DIR)/5_place.odb flow/cts.tcl flow/macro_clock.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_BUFFER CLOCK_BUFFERS MACRO_CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_SLEW_LIMIT_PS SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PERCENT HOLD_BUFFER_CELLS))
-$(eval $(call stamp,route,$(BUILD_DIR)/6_cts.odb flow/route.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION LAYER_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_CELLS))
+$(eval $(call stamp,route,$(BUILD_DIR)/6_cts.odb flow/route.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_CELLS))
+$(eval $(call stamp,detail_route,$(BUILD_DIR)/7_1_global_route.odb $(BUILD_DIR)/7_route.guide flow/detail_route.tcl $(BACKEND_TCL),$(CORNER_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION))
 $(eval $(call stamp,final,$(BUILD_DIR)/7_route.odb flow/final.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) FILL_CELLS RCX_RULES))
 $(eval $(call stamp,gds,$(BUILD_DIR)/6_final.def flow/gds.py,KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF CELL_LEF_FILES))
 $(eval $(call stamp,eco,$(BUILD_DIR)/6_final.odb flow/eco.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_CELLS FILL_CELLS RCX_RULES SIGNOFF_PARASITICS_DIR))
-$(eval $(call stamp,views,$(BUILD_DIR)/6_final.odb flow/views.tcl $(SDC_FILES) $(BACKEND_TCL),DESIGN SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES TECH_LEF CELL_LEF_FILES RCX_RULES))
+$(eval $(call stamp,views,$(BUILD_DIR)/9_eco.odb flow/views.tcl $(SDC_FILES) $(BACKEND_TCL),DESIGN SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES TECH_LEF CELL_LEF_FILES RCX_RULES))
 
 # Stages
 $(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts.sha | $(REPORT_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
 
-$(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route.sha | $(REPORT_DIR) $(LOG_DIR)
+$(BUILD_DIR)/7_1_global_route.odb $(BUILD_DIR)/7_route.guide &: $(STAMP_DIR)/route.sha | $(REPORT_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
+
+$(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/detail_route.sha | $(REPORT_DIR) $(LOG_DIR)
+	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/7_2_detail_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_2_detail_route.log; exit 1; }
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final.sha | $(REPORT_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1 || { tail -20 $(LOG_DIR)/8_final.log; exit 1; }

@@ -43,11 +43,62 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
-repair_design
+
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10 -verbose
 set_dont_use $::env(HOLD_BUFFER_CELLS)
+
+# Port buffers
+# The placer's repair took the synthesis buffer off some ports, so that they
+# meet logic directly. Each gets a buffer again beside its pin. This comes
+# after the repair, which would otherwise remove them again.
+set port_buffer [lindex $::env(PORT_BUFFER) 0]
+set port_master [[ord::get_db] findMaster $port_buffer]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set name port_buffer_$buffered
+  set inst [odb::dbInst_create $block $port_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+  }
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+puts "$buffered ports buffered again"
 
 # Only new and resized cells move: the rest are locked while the placer
 # legalises, and free again afterwards
