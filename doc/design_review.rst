@@ -280,16 +280,16 @@ argument and listed at the end.
        bench's issue-queue model does so.
      - ``+test=writeback_window``.
    * - R25
-     - serious, open
+     - serious, fixed
      - A unit-stride load with EEW 16 under vsetvli e8, mf2 has EMUL 1, but
-       the cracking table takes L as 0 for every fractional LMUL, so L_mem is
-       0 + 1 - 0 = 1. The load is cracked into two micro-ops, and the second
-       writes vd+1, which the instruction does not touch.
-     - None yet. The cracker and the reference model must compute L_mem from
-       the signed log2 of LMUL and clamp it at 0. Until then the bench keeps
-       EEW at or below SEW under a fractional LMUL, so it does not show the
-       fault.
-     - No run covers it yet.
+       the cracking table took L as 0 for every fractional LMUL, so L_mem was
+       0 + 1 - 0 = 1. The load was cracked into two micro-ops, and the second
+       wrote vd+1, which the instruction does not touch.
+     - The cracker and the reference model compute L_mem from the signed log2
+       of LMUL and clamp it at 0 (Interface of vector_rename, Kinds and
+       cracking). The bench now draws EEW above SEW under a fractional LMUL.
+     - ``+test=cracking`` checks 60 memory accesses under fractional, whole
+       and illegal LMUL for their group size.
    * - R26
      - minor, open
      - A whole-register move or load (kind 11) under a tail-undisturbed vtype

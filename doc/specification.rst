@@ -337,6 +337,14 @@ The outline is an L: a bounding box with its north-east corner cut out for
 the scalar dispatch block. The notch takes about 40% of the box's width and
 height.
 
+The outline was fixed at RTL freeze from the starting utilization of 46%. It
+is a square box of 179.82 um with a square notch of 71.82 um, so each leg is
+108 um wide, and the core of the L (inside a 1.08 um margin) has 27,177 um2.
+The first synthesis at ``PHYS_REGS`` = 96 gave 9,689 um2 of cells and 2,775
+um2 of macros, which is 46% of that L. The frozen RTL synthesises to 9,039 um2
+of cells (43.5% with the macros), and scan flops, ties and taps take it to
+47.6% at the floorplan (run r05).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70

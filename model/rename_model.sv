@@ -75,6 +75,7 @@ package rename_model_pkg;
     // Group sizes of the crack table
     function void crack();
       int l;
+      int lmul_log;
       int l_mem;
       logic [2:0] vlmul;
       logic [2:0] vsew;
@@ -84,7 +85,12 @@ package rename_model_pkg;
       l = 0;
       if (!vtype_in_effect[8] && vlmul <= 3)
         l = int'(vlmul);
-      l_mem = l + int'(eew) - int'(vsew);
+
+      // signed log2 of LMUL, negative for fractional settings
+      lmul_log = l;
+      if (!vtype_in_effect[8] && vlmul >= 5)
+        lmul_log = int'(vlmul) - 8;
+      l_mem = lmul_log + int'(eew) - int'(vsew);
       if (l_mem < 0)
         l_mem = 0;
       if (l_mem > 3)

@@ -292,6 +292,7 @@ module vector_rename_tb;
     bit discarded;
     int mispredict_delay;
     int mispredict_branch;
+    region_instance mispredict_region;
     bit same_cycle_done;
     int writeback_request_tag[$];
     int writeback_request_offset[$];
@@ -301,6 +302,7 @@ module vector_rename_tb;
     bit hold_writeback;
     bit skip_live_check;
     int first_dest_tag;
+    int micro_ops;
   endclass
 
   // Transferred micro-op on the vector side
@@ -588,6 +590,7 @@ module vector_rename_tb;
     entry.discarded = 0;
     entry.mispredict_delay = -1;
     entry.mispredict_branch = 0;
+    entry.mispredict_region = null;
     entry.same_cycle_done = 0;
     entry.ready_low_offset = 0;
     entry.ready_low_count = 0;
@@ -595,6 +598,7 @@ module vector_rename_tb;
     entry.hold_writeback = 0;
     entry.skip_live_check = 0;
     entry.first_dest_tag = -1;
+    entry.micro_ops = -1;
     if (f.kind == 13)
       entry.vtype_after = config_vtype(f);
     else
@@ -669,26 +673,24 @@ module vector_rename_tb;
   function automatic fields_t kind_instruction(int kind, logic [8:0] vtype);
     fields_t f;
     int l;
+    int lmul_log;
     int vsew;
-    bit fractional;
     bit vill;
     int eew;
     int l_mem;
 
     vill = vtype[8];
     vsew = vill ? 0 : int'(vtype[5:3]);
-    fractional = !vill && vtype[2:0] >= 5;
     l = (vill || vtype[2:0] > 3) ? 0 : int'(vtype[2:0]);
+    lmul_log = (!vill && vtype[2:0] >= 5) ? int'(vtype[2:0]) - 8 : l;
     f = blank();
 
-    // memory element width within one to eight registers
+    // memory element width with a data group of at most eight registers
     if (vill)
       eew = 0;
-    else if (fractional)
-      eew = random_range(0, vsew);
     else
-      eew = random_range((vsew - l > 0) ? vsew - l : 0, (vsew + 3 - l < 3) ? vsew + 3 - l : 3);
-    l_mem = l + eew - vsew;
+      eew = random_range(0, (vsew + 3 - lmul_log < 3) ? vsew + 3 - lmul_log : 3);
+    l_mem = lmul_log + eew - vsew;
     if (l_mem < 0)
       l_mem = 0;
     if (l_mem > 3)
@@ -1260,6 +1262,7 @@ module vector_rename_tb;
         entry.accepted = 1;
         entry.seq = ins.seq;
         entry.accept_edge = e;
+        entry.micro_ops = ins.micro_ops;
         by_seq[ins.seq] = entry;
         if (entry.bits[129] && entry.region != null) begin
           region_instance region;
@@ -1272,7 +1275,7 @@ module vector_rename_tb;
         if (entry.mispredict_delay >= 1 && entry.region != null) begin
           resolution_request request;
           request = new();
-          request.region = entry.region;
+          request.region = (entry.mispredict_region != null) ? entry.mispredict_region : entry.region;
           request.branch = entry.mispredict_branch;
           request.cycle = e + entry.mispredict_delay - 1;
           requests.push_back(request);

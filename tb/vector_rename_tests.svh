@@ -419,6 +419,35 @@
     wait_retired(3000);
   endtask
 
+  // Exception while the cracker still reads a nearly full queue, with dispatch going on right after it
+  task automatic exception_in_flow(int lmul, int delay, int first, bit trim);
+    int start;
+    int group;
+
+    group = 1 << lmul;
+    void'(push(vsetvli(256, vtype_code(lmul, 0, 1, 1), 0), 1));
+    wait_retired(2000);
+    start = transfers;
+    for (int i = 0; i < 240; i++)
+      if (i % 16 == 15)
+        void'(push(vsetvli(random_range(1, 256), vtype_code((i % 32 == 15) ? 0 : lmul, 0, 1, 1), 0), 0));
+      else
+        void'(push(arith_vv(8 * random_range(1, 3), 8 * random_range(0, 3), 8 * random_range(0, 3), chance(30)), 0));
+    while (transfers - start < 24)
+      wait_edges(1);
+    wait_edges(30 + delay);
+    exception_request = 1;
+    exception_retire_first = first;
+    exception_trim = trim;
+    exception_trim_vl = random_range(1, 8);
+    while (exception_request)
+      wait_edges(1);
+    void'(push(vsetvl_keep(vtype_code(lmul, 0, 1, 1)), 0));
+    for (int i = 0; i < 12; i++)
+      void'(push(arith_vv(8 * random_range(1, 3), 8 * random_range(0, 3), 8 * random_range(0, 3), 0), 0));
+    wait_retired(3000);
+  endtask
+
   // Redirects and exceptions (R1, R6, R15, R22)
   task automatic test_recovery();
     dispatch_entry entry;
@@ -512,6 +541,12 @@
     for (int delay = 0; delay < 8; delay++)
       for (int first = 0; first <= 4; first += 4)
         exception_then_dispatch(delay, first);
+
+    // exceptions while the queue is nearly full and read every cycle or two
+    for (int lmul = 1; lmul <= 3; lmul++)
+      for (int delay = 0; delay < 8; delay++)
+        exception_in_flow(lmul, delay, (delay + lmul) % 3, delay % 3 == 1);
+    $display("recovery: %0d exceptions in all, 24 of them with the queue nearly full", exceptions);
   endtask
 
   // Checkpoint ids (R4, R5, R21)
@@ -670,6 +705,222 @@
              reuse_waits, earliest_reuses);
     if (earliest_reuses == 0)
       fail("no id was reused at the earliest legal moment");
+
+    id_alias_trials();
+    premark_trials();
+  endtask
+
+  // Marked instructions until the next id is the one wanted
+  task automatic advance_id(int wanted);
+    while (next_id != wanted)
+      void'(push(arith_vx(random_range(1, 31), random_range(0, 31), 0), 1));
+    wait_retired(3000);
+  endtask
+
+  // A mark that enters an empty block renames at the empty latency less two edges after its acceptance.
+  function automatic int rename_offset(dispatch_entry mark, int delay);
+    if (mark.first_transfer_edge >= 0)
+      return last_recovery_edge - (mark.first_transfer_edge - 2);
+    if (delay >= empty_latency - 2)
+      return delay - (empty_latency - 2);
+    return -1;
+  endfunction
+
+  function automatic void expect_offsets(string what, int counts[int]);
+    string text;
+    text = "";
+    foreach (counts[offset])
+      text = {text, $sformatf(" %0d at %0d", counts[offset], offset)};
+    $display("%s: mispredicts by offset from the mark's rename:%s", what, text);
+    for (int offset = 0; offset <= 3; offset++)
+      if (!counts.exists(offset))
+        fail($sformatf("bench: %s has no mispredict %0d cycles after the mark renamed", what, offset));
+  endfunction
+
+  // Marks on lane 0 whose ids differ only in bit 4 from a live or queued region
+  task automatic id_alias_trials();
+    dispatch_entry older;
+    dispatch_entry mark;
+    dispatch_entry target;
+    int own_counts[int];
+    int alias_counts[int];
+
+    ready_mode = READY_HIGH;
+    void'(push(vsetvli(8, vtype_code(0, 2, 0, 0), 0), 1));
+    measure_empty_latency();
+
+    // a mark of a low and of a high id alone on lane 0, mispredicted around its rename
+    for (int high = 0; high < 2; high++)
+      for (int delay = 4; delay <= 9; delay++) begin
+        advance_id(16 * high + delay);
+        mark = push(arith_vx(1, 9, 0), 1);
+        mark.region.hold_resolution = 1;
+        mark.mispredict_delay = delay;
+        void'(push(arith_vx(2, 1, 0), 0));
+        void'(push(arith_vv(3, 1, 2, 0), 0));
+        wait_discarded(mark.region, 400);
+        wait_edges(3);
+        own_counts[rename_offset(mark, delay)]++;
+        void'(push(arith_vv(4, 1, 2, 0), 0));
+        void'(push(arith_vv(5, 3, 4, 0), 0));
+        wait_retired(2000);
+      end
+    expect_offsets("own id on lane 0", own_counts);
+
+    // live id a above 15 mispredicted while the mark of a - 16 renames on lane 0
+    for (int delay = 4; delay <= 9; delay++) begin
+      advance_id(16 + delay);
+      older = push(arith_vx(1, 9, 0), 1);
+      older.region.hold_resolution = 1;
+      void'(push(arith_vx(2, 1, 0), 0));
+      for (int i = 0; i < 15; i++)
+        target = push(arith_vx(3 + i % 4, 2, 0), 1);
+      wait_transferred(target, 500);
+      mark = push(arith_vx(1, 3, 0), 1);
+      if (mark.region.id != older.region.id - 16)
+        fail($sformatf("bench: the lane-0 mark got id %0d beside live id %0d", mark.region.id, older.region.id));
+      mark.mispredict_region = older.region;
+      mark.mispredict_delay = delay;
+      void'(push(arith_vx(2, 1, 0), 0));
+      wait_discarded(older.region, 400);
+      wait_edges(3);
+      alias_counts[rename_offset(mark, delay)]++;
+      void'(push(arith_vv(7, 1, 2, 0), 0));
+      void'(push(arith_vv(8, 3, 4, 0), 0));
+      void'(push(arith_vv(9, 5, 6, 0), 0));
+      wait_retired(3000);
+    end
+    expect_offsets("live id 16 above a lane-0 mark", alias_counts);
+
+    // queued region of id j + 16 mispredicted while the region of j, renamed on lane 0, is live
+    for (int low = 2; low <= 13; low += 11) begin
+      advance_id(low);
+      older = push(arith_vx(1, 9, 0), 1);
+      older.region.hold_resolution = 1;
+      wait_transferred(older, 500);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 15; i++)
+        void'(push(arith_vx(2 + i % 4, 1, 0), 1));
+      for (int i = 0; i < 40; i++)
+        void'(push(arith_vx(random_range(1, 31), random_range(0, 31), chance(30)), 0));
+      target = push(arith_vx(6, 1, 0), 1);
+      target.region.hold_resolution = 1;
+      if (target.region.id != low + 16)
+        fail($sformatf("bench: the queued region got id %0d, not %0d", target.region.id, low + 16));
+      void'(push(arith_vv(1, 2, 3, 0), 0));
+      wait_accepted(target, 500);
+      wait_edges(6);
+      request_mispredict(target.region, 0);
+      wait_discarded(target.region, 200);
+      wait_edges(4);
+      ready_mode = READY_HIGH;
+      for (int i = 0; i < 3; i++)
+        void'(push(arith_vv(7 + i, 1 + 2 * i, 2 + 2 * i, 0), 0));
+      older.region.hold_resolution = 0;
+      wait_retired(3000);
+    end
+    $display("id alias: lane-0 marks beside live and queued ids that differ in bit 4 only");
+  endtask
+
+  // A mark in each slot of the first rename group after an exception or a redirect, mispredicted around its rename
+  task automatic premark_trial(int slot, int delay, bit after_redirect, output int offset);
+    dispatch_entry older;
+    dispatch_entry victim;
+    dispatch_entry mark;
+
+    wait_retired(2000);
+    if (after_redirect) begin
+      force_branch_after_mispredict = 0;
+      older = push(arith_vx(5, 6, 0), 1);
+      older.region.hold_resolution = 1;
+      victim = push(arith_vx(7, 5, 0), 1);
+      victim.region.hold_resolution = 1;
+      void'(push(arith_vx(1, 7, 0), 0));
+      wait_transferred(victim, 500);
+      request_mispredict(victim.region, 0);
+      wait_discarded(victim.region, 200);
+    end
+    else begin
+      retire_enable = 0;
+      for (int i = 0; i < 6; i++)
+        void'(push(arith_vx(1 + i % 4, 9, 0), 0));
+      wait_drained(500);
+      wait_edges(4);
+      exception_request = 1;
+      exception_retire_first = slot % 2;
+      exception_trim = 0;
+      while (exception_request)
+        wait_edges(1);
+      retire_enable = 1;
+    end
+
+    for (int i = 0; i < slot; i++)
+      void'(push(arith_vx(i + 1, 9 + i, 0), 0));
+    mark = push(arith_vx(4, 1, 0), 1);
+    mark.region.hold_resolution = 1;
+    mark.mispredict_delay = delay;
+    for (int i = slot + 1; i < 4; i++)
+      void'(push(arith_vx(i, 4, 0), 0));
+    void'(push(arith_vx(1, 2, 0), 0));
+    void'(push(arith_vx(2, 3, 0), 0));
+    wait_discarded(mark.region, 400);
+    wait_edges(3);
+    offset = rename_offset(mark, delay);
+    void'(push(arith_vv(5, 1, 2, 0), 0));
+    void'(push(arith_vv(6, 3, 4, 0), 0));
+    void'(push(arith_vv(7, 5, 6, 1), 0));
+    if (after_redirect) begin
+      wait_drained(500);
+      older.region.hold_resolution = 0;
+      force_branch_after_mispredict = 1;
+    end
+    wait_retired(3000);
+  endtask
+
+  // Writes of three registers ahead of a mark in slot 3, so that each register is restored from each slot
+  task automatic premark_register_trial(int trial);
+    dispatch_entry mark;
+    int written[3];
+
+    wait_retired(2000);
+    for (int i = 0; i < 3; i++) begin
+      written[i] = (trial + 11 * i) % 32;
+      void'(push(arith_vx(written[i], (written[i] + 16) % 32, 0), 0));
+    end
+    mark = push(store_unit(written[0], 2), 1);
+    mark.region.hold_resolution = 1;
+    mark.mispredict_delay = empty_latency - 2 + trial % 5;
+    for (int i = 0; i < 3; i++)
+      void'(push(arith_vx(written[i], written[(i + 1) % 3], 0), 0));
+    wait_discarded(mark.region, 400);
+    for (int i = 0; i < 3; i++)
+      void'(push(store_unit(written[i], 2), 0));
+    wait_retired(3000);
+  endtask
+
+  task automatic premark_trials();
+    int after_exception[int];
+    int after_redirect[int];
+    int offset;
+
+    ready_mode = READY_HIGH;
+    void'(push(vsetvli(8, vtype_code(0, 2, 0, 0), 0), 1));
+    measure_empty_latency();
+    dispatch_lanes_min = 4;
+    for (int redirect = 0; redirect < 2; redirect++)
+      for (int slot = 0; slot < 4; slot++)
+        for (int delay = 4; delay <= 9; delay++) begin
+          premark_trial(slot, delay, redirect[0], offset);
+          if (redirect)
+            after_redirect[offset]++;
+          else
+            after_exception[offset]++;
+        end
+    for (int trial = 0; trial < 32; trial++)
+      premark_register_trial(trial);
+    dispatch_lanes_min = 1;
+    expect_offsets("mark in each slot after an exception", after_exception);
+    expect_offsets("mark in each slot after a redirect", after_redirect);
   endtask
 
   // Writebacks around rename and handover (R2, R24)
@@ -704,6 +955,93 @@
     $display("writeback window: 52 trials, each source tag written back 0 to 12 cycles after dispatch, uop_ready low 0 to 3");
   endtask
 
+  // Region vl table, seen through the vl of a keep-vl vsetvl after each redirect
+  task automatic vl_region_trials();
+    dispatch_entry first;
+    dispatch_entry second;
+    dispatch_entry target;
+    int vtype;
+    int k;
+
+    ready_mode = READY_HIGH;
+    vtype = vtype_code(0, 0, 1, 1);
+
+    // queued region of an id never marked since reset, then of the same id marked earlier under another vl
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 1)
+        advance_id(k);
+      void'(push(vsetvli(random_range(1, 10) + 10 * trial, vtype, 0), 1 - trial));
+      wait_retired(2000);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 40; i++)
+        void'(push(arith_vx(random_range(1, 31), random_range(0, 31), 0), 0));
+      target = push(arith_vx(8, 9, 0), 1);
+      target.region.hold_resolution = 1;
+      k = target.region.id;
+      void'(push(vsetvli(random_range(21, 32), vtype, 0), 0));
+      wait_accepted(target, 500);
+      wait_edges(20);
+      request_mispredict(target.region, 0);
+      wait_discarded(target.region, 100);
+      wait_edges(4);
+      ready_mode = READY_HIGH;
+      void'(push(vsetvl_keep(vtype), 0));
+      void'(push(arith_vx(8, 9, 0), 0));
+      wait_retired(3000);
+    end
+
+    // two regions under different vl, the older one mispredicted once the younger is renamed or in the buffer
+    for (int trial = 0; trial < 4; trial++) begin
+      void'(push(vsetvli(random_range(1, 10), vtype, 0), 0));
+      if (trial % 2 == 1)
+        void'(push(vsetvl_keep(vtype_code(0, 0, 0, 1)), 0));
+      first = push(arith_vx(8, 9, 0), 1);
+      first.region.hold_resolution = 1;
+      void'(push(vsetvli(random_range(11, 20), vtype, 0), 0));
+      second = push(arith_vx(9, 8, 0), 1);
+      void'(push(vsetvli(random_range(21, 32), vtype, 0), 0));
+      void'(push(arith_vx(10, 9, 0), 0));
+      if (trial < 2)
+        wait_transferred(second, 500);
+      else begin
+        wait_accepted(second, 500);
+        wait_edges(3);
+      end
+      request_mispredict(first.region, 0);
+      wait_discarded(first.region, 200);
+      void'(push(vsetvl_keep(vtype), 0));
+      void'(push(arith_vx(8, 9, 0), 0));
+      wait_retired(3000);
+    end
+
+    // the same with both regions in the instruction buffer behind a stalled rename stage
+    for (int trial = 0; trial < 4; trial++) begin
+      void'(push(vsetvli(random_range(1, 10), vtype, 0), 0));
+      if (trial % 2 == 1)
+        void'(push(vsetvl_keep(vtype_code(0, 0, 0, 1)), 0));
+      wait_retired(2000);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 14 + 2 * trial; i++)
+        void'(push(arith_vx(random_range(11, 31), random_range(0, 31), 0), 0));
+      first = push(arith_vx(8, 9, 0), 1);
+      first.region.hold_resolution = 1;
+      void'(push(vsetvli(random_range(11, 20), vtype, 0), 0));
+      second = push(arith_vx(9, 8, 0), 1);
+      void'(push(vsetvli(random_range(21, 32), vtype, 0), 0));
+      void'(push(arith_vx(10, 9, 0), 0));
+      wait_accepted(second, 500);
+      wait_edges(12);
+      request_mispredict(first.region, 0);
+      wait_discarded(first.region, 200);
+      wait_edges(4);
+      ready_mode = READY_HIGH;
+      void'(push(vsetvl_keep(vtype), 0));
+      void'(push(arith_vx(8, 9, 0), 0));
+      wait_retired(3000);
+    end
+    $display("region vl: ten redirects, each followed by a vsetvl that keeps vl");
+  endtask
+
   // Configuration instructions (R3, R7)
   task automatic test_config();
     dispatch_entry entry;
@@ -712,7 +1050,7 @@
     fields_t f;
     int span;
 
-    ready_mode = READY_HIGH;
+    vl_region_trials();
 
     // twenty mispredicts, each discarding a renamed vsetvl and followed by one that keeps vl, then sixteen vsetvls
     for (int i = 0; i < 20; i++) begin
@@ -839,6 +1177,59 @@
     wait_retired(4000);
   endtask
 
+  // Memory access of one kind with its data group in vd and its index group in vs2
+  function automatic fields_t memory_access(int kind, int eew);
+    fields_t f = blank();
+    f.kind = kind;
+    f.vd = 8;
+    f.eew = eew;
+    f.vd_write = kind == 7 || kind == 8;
+    f.vd_read = kind == 9 || kind == 10;
+    if (kind == 8 || kind == 10) begin
+      f.vs2 = 16;
+      f.vs2_read = 1;
+    end
+    return f;
+  endfunction
+
+  // Memory groups from the signed log2 of LMUL, clamped at both ends (R25)
+  task automatic memory_groups();
+    fields_t f;
+    dispatch_entry entry;
+    dispatch_entry checked[$];
+    int expected[$];
+    int vlmul[12] = '{7, 7, 7, 7, 6, 5, 6, 7, 0, 1, 3, 4};
+    int vsew[12] = '{0, 0, 0, 0, 0, 0, 1, 2, 2, 0, 3, 0};
+    int eew[12] = '{0, 1, 2, 3, 3, 3, 3, 0, 0, 3, 0, 1};
+    int data_ops[12] = '{1, 1, 2, 4, 2, 1, 1, 1, 1, 8, 1, 2};
+    int indexed_ops[12] = '{1, 1, 2, 4, 2, 1, 1, 1, 1, 8, 8, 2};
+    int kinds[4] = '{7, 9, 8, 10};
+
+    for (int c = 0; c < 12; c++) begin
+      void'(push(vsetvli(random_range(1, 300), vtype_code(vlmul[c], vsew[c], c % 2, 1), 0), (c % 4 == 0) ? 1 : 0));
+      foreach (kinds[i]) begin
+        f = memory_access(kinds[i], eew[c]);
+        f.masked = (c + i) % 2;
+        entry = push(f, 0);
+        checked.push_back(entry);
+        expected.push_back((kinds[i] == 8 || kinds[i] == 10) ? indexed_ops[c] : data_ops[c]);
+      end
+      f = memory_access(7, eew[c]);
+      f.scalar_valid = 1;
+      f.scalar = 64'(random_range(1, 64));
+      entry = push(f, 0);
+      checked.push_back(entry);
+      expected.push_back(data_ops[c]);
+    end
+    wait_retired(3000);
+    foreach (checked[i])
+      if (checked[i].micro_ops != expected[i])
+        fail($sformatf("model: memory kind %0d with eew %0d in case %0d cracked into %0d micro-ops, expected %0d",
+                       checked[i].bits[15:12], checked[i].bits[38:36], i / 5, checked[i].micro_ops, expected[i]));
+    $display("cracking: %0d memory accesses under fractional, whole and illegal LMUL checked for their group size",
+             checked.size());
+  endtask
+
   // Every kind at each LMUL and policy (R20)
   task automatic test_cracking();
     fields_t f;
@@ -847,6 +1238,7 @@
     int lmul[8] = '{0, 1, 2, 3, 5, 6, 7, 4};
 
     ready_mode = READY_HIGH;
+    memory_groups();
     void'(push(vsetvli(256, vtype_code(3, 0, 1, 1), 1), 1));
     f = mask_compare(1, 8, 16);
     void'(push(f, 0));
@@ -947,6 +1339,57 @@
     garbage_in_reset = 0;
   endtask
 
+  // Core reset shortly after a redirect or an exception, then a redirect as soon as renaming starts again
+  task automatic reset_after_recovery(int offset, bit exception);
+    dispatch_entry mark;
+    dispatch_entry first;
+
+    void'(push(vsetvli(8, vtype_code(0, 2, 0, 0), 0), 1));
+    for (int i = 0; i < 4; i++)
+      void'(push(arith_vx(8 + i % 2, 9 - i % 2, 0), 0));
+    wait_retired(2000);
+    if (exception) begin
+      retire_enable = 0;
+      for (int i = 0; i < 4; i++)
+        void'(push(arith_vx(8 + i % 2, 9 - i % 2, 0), 0));
+      wait_drained(500);
+      wait_edges(4);
+      exception_request = 1;
+      exception_retire_first = 0;
+      exception_trim = offset % 2;
+      exception_trim_vl = 3;
+      while (exception_request)
+        wait_edges(1);
+      retire_enable = 1;
+    end
+    else begin
+      mark = push(arith_vx(8, 9, 0), 1);
+      mark.region.hold_resolution = 1;
+      void'(push(arith_vx(9, 8, 0), 0));
+      void'(push(arith_vv(8, 9, 8, 0), 0));
+      wait_transferred(mark, 500);
+      request_mispredict(mark.region, 0);
+      wait_discarded(mark.region, 200);
+    end
+    wait_edges(offset);
+    garbage_in_reset = 1;
+    core_reset_request = 2 + offset % 2;
+    wait_edges(1);
+    while (edge_count <= model_reset_edge)
+      wait_edges(1);
+
+    first = push(arith_vx(8, 9, 0), 1);
+    first.region.hold_resolution = 1;
+    first.mispredict_delay = empty_latency - 2 + offset % 4;
+    void'(push(arith_vx(9, 8, 0), 0));
+    void'(push(arith_vv(8, 9, 8, 0), 0));
+    wait_discarded(first.region, 200);
+    garbage_in_reset = 0;
+    void'(push(arith_vv(10, 8, 9, 0), 0));
+    void'(push(arith_vv(9, 8, 10, 1), 0));
+    wait_retired(2000);
+  endtask
+
   task automatic test_reset_core();
     generate_mode = GENERATE_RANDOM;
     branch_percent = 30;
@@ -994,6 +1437,17 @@
     wait_ring_cycles(12);
     check_width(4, "hold released");
     expected_mode = 0;
+
+    // resets close behind a recovery, each followed by a redirect in the first rename cycles
+    generate_mode = GENERATE_NONE;
+    mispredict_percent = 0;
+    exception_per_mille = 0;
+    wait_retired(6000);
+    measure_empty_latency();
+    for (int offset = 0; offset < 8; offset++)
+      for (int exception = 0; exception < 2; exception++)
+        reset_after_recovery(offset, exception[0]);
+    $display("reset after recovery: 16 core resets 0 to 7 cycles after a redirect or an exception");
   endtask
 
   // Ring reset alone in mid-traffic (R8)
