@@ -1,6 +1,7 @@
 # ECO on the routed database: the last setup, hold and slew misses repaired in
 # place, and only the changed nets routed again
 source flow/corners.tcl
+source flow/extract.tcl
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
@@ -179,9 +180,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/9_eco.v
 
 # Timing on our own extraction of the patched layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/9_eco.spef
+extract_with_vias $build_dir/9_eco.spef
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build_dir/9_eco.spef
 }

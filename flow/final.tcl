@@ -2,6 +2,7 @@
 # timed at each corner
 source flow/corners.tcl
 source flow/macro_clock.tcl
+source flow/extract.tcl
 
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
@@ -29,9 +30,7 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 # The kit has one set of extraction rules, so the slow corner's maximum and
 # the fast corner's minimum RC are the same extraction, read into each
 # corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_final.spef
+extract_with_vias $build_dir/6_final.spef
 
 # Timing at each corner
 set ::clock_tree_built 1
