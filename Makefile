@@ -122,6 +122,8 @@ include scripts/own_checks.mk
 # Sign-off and CI
 SIGNOFF_CONFIG := signoff/vector_rename.toml
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv after a run whose figures moved
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-negative ci-early ci-faults signoff
 
@@ -142,6 +144,6 @@ ci: ci-function ci-negative ci-early ci-faults own-reset-sim
 # The whole run: every stage to GDS, the ECO, the views, the command and our own scripts
 signoff: eco views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
