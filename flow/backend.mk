@@ -60,7 +60,8 @@ $(eval $(call stamp,route,$(BUILD_DIR)/6_cts.odb flow/route.tcl $(SDC_FILES) $(B
 $(eval $(call stamp,detail_route,$(BUILD_DIR)/7_1_global_route.odb $(BUILD_DIR)/7_route.guide flow/detail_route.tcl $(BACKEND_TCL),$(CORNER_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION))
 $(eval $(call stamp,final,$(BUILD_DIR)/7_route.odb flow/final.tcl flow/extract.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) FILL_CELLS RCX_RULES))
 $(eval $(call stamp,gds,$(BUILD_DIR)/6_final.def flow/gds.py,KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF CELL_LEF_FILES))
-$(eval $(call stamp,eco,$(BUILD_DIR)/6_final.odb flow/eco.tcl flow/extract.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_CELLS FILL_CELLS RCX_RULES SIGNOFF_PARASITICS_DIR))
+$(eval $(call stamp,eco,$(BUILD_DIR)/6_final.odb flow/eco.tcl flow/extract.tcl $(SDC_FILES) $(BACKEND_TCL),$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_CELLS SIGNOFF_PARASITICS_DIR))
+$(eval $(call stamp,eco_route,$(BUILD_DIR)/9_1_eco.odb $(BUILD_DIR)/9_eco.guide flow/eco_route.tcl flow/extract.tcl constraints/flow.sdc constraints/func.sdc $(BACKEND_TCL),$(CORNER_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION FILL_CELLS RCX_RULES))
 $(eval $(call stamp,views,$(BUILD_DIR)/9_eco.odb flow/views.tcl $(SDC_FILES) $(BACKEND_TCL),DESIGN SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES TECH_LEF CELL_LEF_FILES RCX_RULES))
 
 # Stages
@@ -80,8 +81,11 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha | $(REPORT_DIR) $(LOG_DIR)
 	klayout -zz -r flow/gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ -rd picture_file=$(REPORT_DIR)/route.png \
 	  > $(LOG_DIR)/8_gds.log 2>&1 || { tail -20 $(LOG_DIR)/8_gds.log; exit 1; }
 
-$(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco.def &: $(STAMP_DIR)/eco.sha | $(REPORT_DIR) $(LOG_DIR)
+$(BUILD_DIR)/9_1_eco.odb $(BUILD_DIR)/9_eco.guide &: $(STAMP_DIR)/eco.sha | $(REPORT_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; exit 1; }
+
+$(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco.def &: $(STAMP_DIR)/eco_route.sha | $(REPORT_DIR) $(LOG_DIR)
+	$(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/9_2_eco_route.log 2>&1 || { tail -20 $(LOG_DIR)/9_2_eco_route.log; exit 1; }
 
 $(BUILD_DIR)/9_eco.gds: $(BUILD_DIR)/9_eco.def flow/gds.py | $(REPORT_DIR) $(LOG_DIR)
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd picture_file=$(REPORT_DIR)/eco_route.png \

@@ -1,5 +1,5 @@
 # ECO on the routed database: the last setup, hold and slew misses repaired in
-# place, and only the changed nets routed again
+# place, and the changed nets routed globally again
 source flow/corners.tcl
 source flow/extract.tcl
 
@@ -155,40 +155,11 @@ foreach inst $changed {
 puts "[llength $changed] cells changed, [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The detailed router takes minutes however small the change, so it runs
-# only when some net lost its wires
-if {[dict size $rerouted]} {
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set_thread_count $::env(NUM_THREADS)
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $build_dir/9_eco.odb
-write_def $build_dir/9_eco.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build_dir/9_eco.v
-
-# Timing on our own extraction of the patched layout
-extract_with_vias $build_dir/9_eco.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build_dir/9_eco.spef
-}
+write_guides $build_dir/9_eco.guide
+write_db $build_dir/9_1_eco.odb
 set report [open $report_dir/eco.txt w]
 puts $report "parasitics before: [join $sources {, }]"
 puts $report "[llength $changed] cells changed, [dict size $rerouted] nets routed again"
 puts $report [join $before "\n"]
-puts $report [join [timing_summary after] "\n"]
 close $report
 puts [exec cat $report_dir/eco.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
