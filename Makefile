@@ -141,9 +141,13 @@ ci-faults: ci-flow-bad check-floorplan-bad
 
 ci: ci-function ci-negative ci-early ci-faults own-reset-sim
 
-# The whole run: every stage to GDS, the ECO, the views, the command and our own scripts
-signoff: eco views
+# The whole run: every stage to GDS, the ECO, the command and our own scripts,
+# the last two side by side. The hand-off views are a target of their own.
+signoff: eco
+	@mkdir -p build/own
 	@status=0; \
+	$(MAKE) -k --no-print-directory own-checks > build/own/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	cat build/own/own_checks.log; \
 	exit $$status

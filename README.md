@@ -55,9 +55,30 @@ with its constraint, macro and supply checks, the floorplan and scan check,
 and `signoff run --early` on the placed database.
 
 Other targets: `make place` (synthesis to placement), `make final gds`
-(clock tree, routing, final database and GDS), `make views` (hand-off
-views), and `make signoff` (the whole run and the project's own scripts).
-Build results go to build/, which may be a link to a cache folder.
+(clock tree, global and detailed routing, final database and GDS), `make eco`
+(the ECO stage on the routed database: timing and slew repair, port buffers,
+a detailed route of the changed nets and its GDS), `make views` (hand-off
+views of the ECO database), and `make signoff` (the ECO, then the whole
+`signoff` run on the ECO database beside the project's own scripts;
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Every stage keeps its
+database, and a stage runs again only when the content of its inputs
+changes. Build results go to build/, which may be a link to a cache folder.
+
+The project's own scripts, run by `make own-checks` and `make signoff`, cover
+the targets that `signoff` does not measure: a scan shift simulation through
+every chain (scripts/scan_shift_sim.sh), a four-state reset simulation in
+Icarus (scripts/reset_sim.sh), the utilization of the L and the floorplan and
+scan targets (scripts/check_floorplan.tcl), clock skew, insertion delay and
+the SRAM arrival table at both corners (scripts/clock_report.tcl), and the
+hold-buffer and SLVT shares (scripts/cell_mix.tcl). `make own-checks-bad`
+runs each on an input made to fail it.
+
+## RTL freeze
+
+The RTL is frozen at commit 3c5b2ae, which cracks memory groups with the
+signed log2 of LMUL (review row R25). After freeze an RTL change needs a
+reason from a report, a review or a failing test. The outline that the
+freeze fixes is given in the specification (Floorplan).
 
 ## Layout of the repository
 
