@@ -7,6 +7,9 @@ from the stage named. Hold is the worst hold slack at the fast corner once a
 clock tree exists. Cells count every placed instance but taps and fill. A
 record of each run that decided something sits beside this table.
 
+The RTL was frozen at commit 3c5b2ae, before run r05. After freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 14 14 9 9 8 8 6 12 14
@@ -62,3 +65,13 @@ record of each run that decided something sits beside this table.
      - not recorded
      - not recorded
 
+   * - r05
+     - frozen RTL (3c5b2ae), denser grid above M5
+     - every stage to GDS and the whole sign-off run; the ECO's detailed route did not finish
+     - +0.3 (placed), -2.8 (global route), -22.75 (signoff, final database)
+     - -0.88 (signoff)
+     - -1.3 (signoff, FF)
+     - 0
+     - 0 router markers; signoff drc passed
+     - 91,982
+     - 10,876

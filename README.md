@@ -10,33 +10,40 @@ restores the rename state from one of 32 checkpoints. The block is flat, in
 ASAP7, at 900 MHz, with 22 register-file macros in an L-shaped outline that
 leaves the north-east corner to the scalar dispatch block.
 
-![Placement of vector_rename](doc/images/place.png)
+![Routed layout of vector_rename](doc/images/route.png)
 
-The picture is the placed design of run r03 (see runs/). The design is **not
-signed off**: the whole sign-off run has not been made yet, and the open items
-are listed below and in signoff/pending. The figures of r04 come from the
-flow's own reports, not from signoff or the project's scripts.
+The picture is the routed GDS of run r05 (see runs/), with the M8 and M9
+power mesh over the logic. The design is **not signed off**. The whole
+sign-off run of r05 on its final database is summarised below, and its open
+items are listed in signoff/pending and at the end of this file.
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Run |
+Figures name the run and the tool that made them: `signoff` (the whole run
+of r05, build/signoff/vector_rename/report.json), the project's own scripts
+on the same database (build/own/), or the flow's own reports.
+
+| Target (specification) | Limit | Measured | Run and source |
 |---|---|---|---|
-| Clock, slow corner setup | 1.111 ns, WNS >= 0 | +1.0 ps placed; 0.0 ps after the tree; +0.06 ps after global route | r03, r04 |
+| Clock, slow corner setup | 1.111 ns, WNS >= 0 | -22.75 ps, 122 of 18,556 endpoints (before the ECO) | r05, signoff |
+| Hold, every corner | met | -1.3 ps at FF, 7 endpoints into macro write data (before the ECO); met at SS and TT | r05, signoff |
 | Throughput | 4.0 micro-ops a cycle | 4.0 (`FIGURE uops_per_cycle`) | bench workload |
 | Dispatch to first micro-op | at most 7 cycles | 7 cycles | bench latency |
 | Redirect to renaming resumed | at most 5 cycles | 4 cycles | bench latency |
-| Size | about 50,000 cells | 84,367 synthesised, 89,107 placed | r03 |
-| Utilization of the L | 46% at RTL freeze | 47.4% at floorplan, 48.6% placed | r03 |
-| Clock skew, flops and SRAM pins | 80 ps | 28.9 ps SS, 26.5 ps FF (flow's report) | r04 |
-| Clock insertion delay | 350 ps | 287 to 316 ps SS, 170 to 196 ps FF (flow's report) | r04 |
-| Hold, fast corner | met | +4.7 ps after the tree, +5.0 ps after global route | r04 |
-| Hold buffers | at most 10% of cell area | 141 inserted after global route; share not yet measured | r04 |
-| SLVT cells | at most 25% of cells | 0% (LVT and RVT only) | r03 |
-| Static IR drop per rail | 2% | 7.98% (own estimate at placement) | r03 |
-| Routing | no overflow, no DRC | no overflow at global route; detailed routing not finished | r04 |
-| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) | CI |
-| Coverage | 90% of lines and branches | passed | CI |
-| Whole sign-off | SIGNOFF PASS | not run | |
+| Size | about 50,000 cells | 85,270 synthesised, 91,982 routed (taps and fill left out) | r05, flow |
+| Utilization of the L | 46% at RTL freeze | 47.6% at floorplan, 50.7% routed | r05, flow and check_floorplan.tcl |
+| Clock skew, flops and SRAM pins | 80 ps | 65.4 ps SS, 33.9 ps FF | r05, clock_report.tcl |
+| Clock insertion delay | 350 ps | 312.5 ps SS, 187.7 ps FF | r05, clock_report.tcl |
+| SRAM clock against its flops | hand-off table | within 20.9 ps SS and 15.9 ps FF | r05, clock_report.tcl |
+| Hold buffers | at most 10% of cell area | 2.56% (3,814 cells) | r05, cell_mix.tcl |
+| SLVT cells | at most 25% of cells | 0% (LVT and RVT only) | r05, cell_mix.tcl |
+| Static IR drop per rail | 2% | 1.40% VDD, 1.44% VSS (signoff, fed at the M9 pins); 2.84% and 4.64% in the flow's own analysis from bumps at a 50 um pitch, at placement | r05 |
+| Routing | no overflow, no DRC | no global-route overflow, 0 router markers; signoff drc passed (73 of 361 windows; 18 rules that stock blocks also break are not judged) | r05 |
+| Scan | 8 chains that shift | 8 chains of 1,077 to 1,078 shift 256 bits with no mismatch | r05, scan_shift_sim.sh |
+| Reset | no unknown control output | 0 unknown in four reset phases | r05, reset_sim.sh |
+| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20), committed bench | signoff --only mutants, build/bench_r25/mut2 |
+| Coverage | 90% of lines and branches | open: the line-coverage build fails +test=recovery (see Open items) | r05, signoff |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (see below) | r05, signoff |
 
 ## Using the repository
 
@@ -98,13 +105,24 @@ freeze fixes is given in the specification (Floorplan).
 
 See signoff/pending, runs/ and the design review. In short:
 
-- detailed routing, fill, GDS, the hand-off views and a whole sign-off run
-  on the committed netlist;
-- static IR drop, 8.0% on VDD and 11.8% on VSS in the flow's own analysis
-  at placement, against 2%;
-- five surviving mutants over all modules, one more than the bar allows;
-- review row R25, a cracking fault for memory accesses under a fractional
-  LMUL with EEW above SEW;
-- the cell count, 84,367 after synthesis, well above the planned 50,000
-  even at the smallest allowed `PHYS_REGS` of 96;
-- RTL freeze is not declared yet.
+- The whole sign-off run of r05 (`make signoff SIGNOFF_FLAGS=--record`, on
+  the final database before the ECO) passed lock, size, structure, design,
+  lvs, equiv, placement, crossings, grid, power, ir, macros, parasitics,
+  corners, rtl and drc. It failed slack (setup -22.75 ps at SS, hold -1.3 ps
+  at FF) and electrical (91 pins over the slew limit at SS, 12 ports without
+  a buffer), which the ECO stage repairs, and coverage.
+- The bench, gate-level and mutant items of that run failed on a working copy
+  of the testbench that was being changed for the coverage fault (two reset
+  runs); with the committed testbench the bench passes 16 of 16 and the mutant
+  bars are met. Those failures of the working copy are not yet explained.
+- The ECO stage (make eco) repaired setup, hold, slew and 35 bare ports on
+  the final database of r05, but its detailed route did not finish in the
+  session, so the sign-off run is on the database before the ECO.
+- Three mutants survive over all modules and two in control logic, within
+  the bars: the queue read block during the committed restore
+  (recovery_control.v:165), a constant bit of the premark window slot
+  (map_table.v:115), lost resets of two map restore selects (map_table.v:81,
+  likely unobservable, since the select is written before it is used) and the
+  vl table's write-id compare (cracker.v:948).
+- The cell count, 85,270 after synthesis, stays well above the planned
+  50,000 even at the smallest allowed `PHYS_REGS` of 96.
