@@ -117,7 +117,9 @@ and the project's own scripts beside it on the same database.
 .. code-block:: text
 
    PASS  lock, size, structure, design, lvs, equiv, placement, crossings, grid,
-         power, macros, parasitics, corners, rtl, drc
+         power, macros, parasitics, corners, rtl
+   PASS  drc          73 of 361 windows; 108,489 markers in 18 rules that stock
+                      blocks also break are not judged
    PASS  ir           VDD 1.40%, VSS 1.44% (fed at the M9 pins)
    FAIL  slack        setup/func/SS: -0.02275 ns, u_queue.g_bank[0].g_slice[0].u_sram.u_macro/rdata_out[14]
                       to u_cracker.region_table[343]_reg/D; 122 of 18556 endpoints miss, by 0.8819 ns in all
@@ -147,4 +149,14 @@ the two reset runs is not yet explained.
 
 The shift mode's hold misses of the trial routing, on the functional
 crossings into the synchronisers, are gone with the exceptions of the shift
-constraints. The routing check had not ended when this record was written.
+constraints.
+
+.. code-block:: text
+
+   PASS  routing, exceptions, constrained, clocks, sdc, goals
+   figures: synth_cells=85248 cell_area_um2=10877 wire_length_um=6.6948e+05 power_mw=134.22
+            setup_slack_ns=-0.02275 hold_slack_ns=-0.001345
+   SIGNOFF FAIL vector_rename (not signed off): 22 passed; failed: bench, coverage,
+   mutants, gatesim, slack, electrical
+
+The run's figures are recorded in runs/signoff.csv.

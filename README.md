@@ -106,9 +106,9 @@ freeze fixes is given in the specification (Floorplan).
 See signoff/pending, runs/ and the design review. In short:
 
 - The whole sign-off run of r05 (`make signoff SIGNOFF_FLAGS=--record`, on
-  the final database before the ECO) passed lock, size, structure, design,
-  lvs, equiv, placement, crossings, grid, power, ir, macros, parasitics,
-  corners, rtl and drc. It failed slack (setup -22.75 ps at SS, hold -1.3 ps
+  the final database before the ECO) ended SIGNOFF FAIL with 22 checks
+  passed, among them lvs, equiv, crossings, grid, ir, drc, routing, clocks,
+  sdc, constrained and exceptions. It failed slack (setup -22.75 ps at SS, hold -1.3 ps
   at FF) and electrical (91 pins over the slew limit at SS, 12 ports without
   a buffer), which the ECO stage repairs, and coverage.
 - The bench, gate-level and mutant items of that run failed on a working copy
