@@ -130,7 +130,11 @@ SIGNOFF_FLAGS ?=
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci_function
 
+# The bench's negative runs: a live checkpoint id marked again must stop the RTL,
+# and the unknown-bit check, which two-state simulation cannot fire, must report
+# an unknown micro-op field in Icarus
 ci-negative:
+	bash tests/negative_unknown_bits.sh
 	bash tests/negative_live_id.sh
 
 ci-early: $(BUILD_DIR)/5_1_global_place.odb

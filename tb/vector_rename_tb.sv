@@ -80,35 +80,6 @@ module vector_rename_tb;
   real core_period;
   real ring_period;
 
-  // Random numbers
-  int unsigned random_state;
-
-  function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'(random_word() % (high - low + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return int'(random_word() % 100) < percent;
-  endfunction
-
-  // Draw one number a statement, because the order of calls within an expression, and whether a call in a branch
-  // not taken is made, differ between Verilator builds.
-  function automatic logic [63:0] random_long();
-    logic [63:0] value;
-    value[63:32] = random_word();
-    value[31:0] = random_word();
-    return value;
-  endfunction
-
   // Instruction fields
   typedef struct {
     int operation;
@@ -131,142 +102,481 @@ module vector_rename_tb;
     logic [63:0] scalar;
   } fields_t;
 
+  // Random numbers and instructions
+  // The generators are methods of one object, because Verilator inlines every function of a module into each caller
+  // and the tests call them from some 500 places. The methods change nothing but the object's random state: Verilator
+  // 5.046 drops a store in a class method when the only reads before the next store are in calls made from a loop.
+  class instruction_source;
+    int unsigned random_state;
+
+    function new(int seed);
+      random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+      if (random_state == 0)
+        random_state = 1;
+    endfunction
+
+    function int unsigned random_word();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(random_word() % 100) < percent;
+    endfunction
+
+    // Draw one number a statement, because the order of calls within an expression, and whether a call in a branch
+    // not taken is made, differ between Verilator builds.
+    function logic [63:0] random_long();
+      logic [63:0] value;
+      value[63:32] = random_word();
+      value[31:0] = random_word();
+      return value;
+    endfunction
+
+    function logic [137:0] pack(fields_t f);
+      logic [137:0] bits;
+      bits = '0;
+      bits[11:0] = f.operation[11:0];
+      bits[15:12] = f.kind[3:0];
+      bits[20:16] = f.vd[4:0];
+      bits[25:21] = f.vs1[4:0];
+      bits[30:26] = f.vs2[4:0];
+      bits[31] = f.vd_write;
+      bits[32] = f.vd_read;
+      bits[33] = f.vs1_read;
+      bits[34] = f.vs2_read;
+      bits[35] = f.masked;
+      bits[38:36] = f.eew[2:0];
+      bits[46:39] = f.vtype[7:0];
+      bits[49:47] = f.avl_form[2:0];
+      bits[54:50] = f.avl_imm[4:0];
+      bits[62:55] = f.rd[7:0];
+      bits[63] = f.rd_valid;
+      bits[64] = f.scalar_valid;
+      bits[128:65] = f.scalar;
+      return bits;
+    endfunction
+
+    function fields_t blank();
+      fields_t f;
+      f.operation = random_range(0, 4095);
+      f.kind = 0;
+      f.vd = 0;
+      f.vs1 = 0;
+      f.vs2 = 0;
+      f.vd_write = 0;
+      f.vd_read = 0;
+      f.vs1_read = 0;
+      f.vs2_read = 0;
+      f.masked = 0;
+      f.eew = 0;
+      f.vtype = 0;
+      f.avl_form = 0;
+      f.avl_imm = 0;
+      f.rd = 0;
+      f.rd_valid = 0;
+      f.scalar_valid = 0;
+      f.scalar = 0;
+      return f;
+    endfunction
+
+    function int vtype_code(int vlmul, int vsew, bit vta, bit vma);
+      return (int'(vma) << 7) | (int'(vta) << 6) | (vsew << 3) | vlmul;
+    endfunction
+
+    function fields_t arith_vv(int vd, int vs1, int vs2, bit masked);
+      fields_t f = blank();
+      f.vd = vd;
+      f.vs1 = vs1;
+      f.vs2 = vs2;
+      f.vd_write = 1;
+      f.vs1_read = 1;
+      f.vs2_read = 1;
+      f.masked = masked;
+      return f;
+    endfunction
+
+    function fields_t arith_vx(int vd, int vs2, bit masked);
+      fields_t f = blank();
+      f.vd = vd;
+      f.vs2 = vs2;
+      f.vd_write = 1;
+      f.vs2_read = 1;
+      f.masked = masked;
+      f.scalar_valid = 1;
+      f.scalar = random_long();
+      return f;
+    endfunction
+
+    function fields_t mask_compare(int vd, int vs1, int vs2);
+      fields_t f = blank();
+      f.kind = 4;
+      f.vd = vd;
+      f.vs1 = vs1;
+      f.vs2 = vs2;
+      f.vd_write = 1;
+      f.vs1_read = 1;
+      f.vs2_read = 1;
+      return f;
+    endfunction
+
+    function fields_t load_unit(int vd, int eew);
+      fields_t f = blank();
+      f.kind = 7;
+      f.vd = vd;
+      f.eew = eew;
+      f.vd_write = 1;
+      return f;
+    endfunction
+
+    function fields_t store_unit(int vd, int eew);
+      fields_t f = blank();
+      f.kind = 9;
+      f.vd = vd;
+      f.eew = eew;
+      f.vd_read = 1;
+      return f;
+    endfunction
+
+    function fields_t vsetvli(int avl, int vtype, bit rd_valid);
+      fields_t f = blank();
+      f.kind = 13;
+      f.vtype = vtype;
+      f.avl_form = 0;
+      f.scalar_valid = 1;
+      f.scalar = {32'(random_word()), 32'(avl)};
+      f.rd = random_range(1, 255);
+      f.rd_valid = rd_valid;
+      return f;
+    endfunction
+
+    function fields_t vsetvl_keep(int vtype);
+      fields_t f = blank();
+      f.kind = 13;
+      f.vtype = vtype;
+      f.avl_form = 2;
+      return f;
+    endfunction
+
+    // vtype after a configuration instruction
+    function logic [8:0] config_vtype(fields_t f);
+      int vlmul;
+      int vsew;
+      vlmul = f.vtype & 7;
+      vsew = (f.vtype >> 3) & 7;
+      if (f.avl_form >= 4 || vlmul == 4 || vsew > 3)
+        return 9'h100;
+      if (vlmul >= 5 && (8 << vsew) > (64 >> (8 - vlmul)))
+        return 9'h100;
+      return {1'b0, f.vtype[7:0]};
+    endfunction
+
+    function int aligned_register(int group_log);
+      return (random_range(0, 31) >> group_log) << group_log;
+    endfunction
+
+    function fields_t random_config();
+      fields_t f;
+      int vlmul;
+      int vsew;
+      int pick;
+
+      pick = random_range(0, 99);
+      if (pick < 70)
+        vlmul = random_range(0, 3);
+      else if (pick < 95)
+        vlmul = random_range(5, 7);
+      else
+        vlmul = 4;
+      if (chance(95))
+        vsew = random_range(0, 3);
+      else
+        vsew = random_range(4, 7);
+      f = vsetvli(random_range(0, 300), vtype_code(vlmul, vsew, chance(50), chance(50)), chance(60));
+      pick = random_range(0, 99);
+      if (pick < 45)
+        f.avl_form = 0;
+      else if (pick < 60) begin
+        f.avl_form = 1;
+        f.scalar_valid = 0;
+      end
+      else if (pick < 75) begin
+        f.avl_form = 2;
+        f.scalar_valid = 0;
+        f.rd_valid = 0;
+      end
+      else if (pick < 95) begin
+        f.avl_form = 3;
+        f.scalar_valid = 0;
+        f.avl_imm = random_range(0, 31);
+      end
+      else
+        f.avl_form = random_range(4, 7);
+      if (f.avl_form == 0 && chance(10))
+        f.scalar = random_long();
+      return f;
+    endfunction
+
+    // Instruction of one kind
+    function fields_t kind_instruction(int kind, logic [8:0] vtype);
+      fields_t f;
+      int l;
+      int lmul_log;
+      int vsew;
+      bit vill;
+      int eew;
+      int l_mem;
+
+      vill = vtype[8];
+      vsew = vill ? 0 : int'(vtype[5:3]);
+      l = (vill || vtype[2:0] > 3) ? 0 : int'(vtype[2:0]);
+      lmul_log = (!vill && vtype[2:0] >= 5) ? int'(vtype[2:0]) - 8 : l;
+      f = blank();
+
+      // memory element width with a data group of at most eight registers
+      if (vill)
+        eew = 0;
+      else
+        eew = random_range(0, (vsew + 3 - lmul_log < 3) ? vsew + 3 - lmul_log : 3);
+      l_mem = lmul_log + eew - vsew;
+      if (l_mem < 0)
+        l_mem = 0;
+      if (l_mem > 3)
+        l_mem = 3;
+
+      f.kind = kind;
+      case (kind)
+        0: begin
+          f.vd = aligned_register(l);
+          f.vs2 = aligned_register(l);
+          f.vd_write = 1;
+          f.vs2_read = 1;
+          f.masked = chance(30);
+          f.vd_read = chance(15);
+          case (random_range(0, 9))
+            0, 1, 2, 3, 4: begin
+              f.vs1 = aligned_register(l);
+              f.vs1_read = 1;
+            end
+            5, 6, 7, 8: begin
+              f.scalar_valid = 1;
+              f.scalar = random_long();
+            end
+            default: ;
+          endcase
+        end
+        1, 2, 3: begin
+          f.vd = aligned_register((kind == 3) ? l : l + 1);
+          f.vs1 = aligned_register(l);
+          f.vs2 = aligned_register((kind == 1) ? l : l + 1);
+          f.vd_write = 1;
+          f.vs1_read = chance(60);
+          f.vs2_read = 1;
+          f.masked = chance(25);
+          if (!f.vs1_read) begin
+            f.scalar_valid = 1;
+            f.scalar = random_long();
+          end
+        end
+        4: begin
+          f.vd = random_range(0, 31);
+          f.vs1 = aligned_register(l);
+          f.vs2 = aligned_register(l);
+          f.vd_write = 1;
+          f.vs1_read = chance(60);
+          f.vs2_read = 1;
+          f.masked = chance(20);
+          if (!f.vs1_read) begin
+            f.scalar_valid = 1;
+            f.scalar = random_long();
+          end
+        end
+        5: begin
+          f.vd = random_range(0, 31);
+          f.vs1 = random_range(0, 31);
+          f.vs2 = aligned_register(l);
+          f.vd_write = 1;
+          f.vs1_read = 1;
+          f.vs2_read = 1;
+          f.masked = chance(20);
+        end
+        6: begin
+          f.vd = aligned_register(l);
+          f.vs1 = aligned_register(l);
+          f.vs2 = aligned_register(l);
+          f.vd_write = 1;
+          f.vs1_read = chance(50);
+          f.vs2_read = 1;
+          f.masked = chance(20);
+        end
+        7, 9: begin
+          f.eew = eew;
+          f.vd = aligned_register(l_mem);
+          f.vd_write = kind == 7;
+          f.vd_read = kind == 9;
+          f.masked = chance(20);
+          f.scalar_valid = chance(40);
+          f.scalar = random_long();
+        end
+        8, 10: begin
+          f.eew = eew;
+          f.vd = aligned_register(l);
+          f.vs2 = aligned_register(l_mem);
+          f.vd_write = kind == 8;
+          f.vd_read = kind == 10;
+          f.vs2_read = 1;
+          f.masked = chance(20);
+        end
+        11: begin
+          f.eew = random_range(0, 3);
+          f.vd = aligned_register(f.eew);
+          f.vs2 = aligned_register(f.eew);
+          case (random_range(0, 2))
+            0: f.vd_write = 1;
+            1: f.vd_read = 1;
+            default: begin
+              f.vd_write = 1;
+              f.vs2_read = 1;
+            end
+          endcase
+        end
+        13: f = random_config();
+        default: begin
+          f.vd = random_range(0, 31);
+          f.vs1 = random_range(0, 31);
+          f.vs2 = random_range(0, 31);
+          if (chance(50)) begin
+            f.vd_write = 1;
+            f.scalar_valid = 1;
+            f.scalar = random_long();
+          end
+          else
+            f.vs2_read = 1;
+        end
+      endcase
+      return f;
+    endfunction
+
+    // Random instruction for the vtype believed to be in effect
+    function fields_t random_instruction(logic [8:0] vtype);
+      int l;
+      int pick;
+      int kind;
+
+      l = (vtype[8] || vtype[2:0] > 3) ? 0 : int'(vtype[2:0]);
+      pick = random_range(0, 99);
+      if (pick < 36)
+        kind = 0;
+      else if (pick < 44)
+        kind = (l <= 2) ? random_range(1, 3) : 0;
+      else if (pick < 50)
+        kind = 4;
+      else if (pick < 54)
+        kind = 5;
+      else if (pick < 57)
+        kind = (l <= 2 || chance(20)) ? 6 : 0;
+      else if (pick < 67)
+        kind = 7;
+      else if (pick < 71)
+        kind = 8;
+      else if (pick < 79)
+        kind = 9;
+      else if (pick < 82)
+        kind = 10;
+      else if (pick < 85)
+        kind = 11;
+      else if (pick < 90) begin
+        kind = 12;
+        if (!chance(90))
+          kind = random_range(14, 15);
+      end
+      else
+        kind = 13;
+      return kind_instruction(kind, vtype);
+    endfunction
+  endclass
+
+  instruction_source stimulus;
+
+  // The engine and the tests call the generators by these names.
+  function automatic int unsigned random_word();
+    return stimulus.random_word();
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stimulus.random_range(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return stimulus.chance(percent);
+  endfunction
+
+  function automatic logic [63:0] random_long();
+    return stimulus.random_long();
+  endfunction
+
   function automatic logic [137:0] pack(fields_t f);
-    logic [137:0] bits;
-    bits = '0;
-    bits[11:0] = f.operation[11:0];
-    bits[15:12] = f.kind[3:0];
-    bits[20:16] = f.vd[4:0];
-    bits[25:21] = f.vs1[4:0];
-    bits[30:26] = f.vs2[4:0];
-    bits[31] = f.vd_write;
-    bits[32] = f.vd_read;
-    bits[33] = f.vs1_read;
-    bits[34] = f.vs2_read;
-    bits[35] = f.masked;
-    bits[38:36] = f.eew[2:0];
-    bits[46:39] = f.vtype[7:0];
-    bits[49:47] = f.avl_form[2:0];
-    bits[54:50] = f.avl_imm[4:0];
-    bits[62:55] = f.rd[7:0];
-    bits[63] = f.rd_valid;
-    bits[64] = f.scalar_valid;
-    bits[128:65] = f.scalar;
-    return bits;
+    return stimulus.pack(f);
   endfunction
 
   function automatic fields_t blank();
-    fields_t f;
-    f.operation = random_range(0, 4095);
-    f.kind = 0;
-    f.vd = 0;
-    f.vs1 = 0;
-    f.vs2 = 0;
-    f.vd_write = 0;
-    f.vd_read = 0;
-    f.vs1_read = 0;
-    f.vs2_read = 0;
-    f.masked = 0;
-    f.eew = 0;
-    f.vtype = 0;
-    f.avl_form = 0;
-    f.avl_imm = 0;
-    f.rd = 0;
-    f.rd_valid = 0;
-    f.scalar_valid = 0;
-    f.scalar = 0;
-    return f;
+    return stimulus.blank();
   endfunction
 
   function automatic int vtype_code(int vlmul, int vsew, bit vta, bit vma);
-    return (int'(vma) << 7) | (int'(vta) << 6) | (vsew << 3) | vlmul;
+    return stimulus.vtype_code(vlmul, vsew, vta, vma);
   endfunction
 
   function automatic fields_t arith_vv(int vd, int vs1, int vs2, bit masked);
-    fields_t f = blank();
-    f.vd = vd;
-    f.vs1 = vs1;
-    f.vs2 = vs2;
-    f.vd_write = 1;
-    f.vs1_read = 1;
-    f.vs2_read = 1;
-    f.masked = masked;
-    return f;
+    return stimulus.arith_vv(vd, vs1, vs2, masked);
   endfunction
 
   function automatic fields_t arith_vx(int vd, int vs2, bit masked);
-    fields_t f = blank();
-    f.vd = vd;
-    f.vs2 = vs2;
-    f.vd_write = 1;
-    f.vs2_read = 1;
-    f.masked = masked;
-    f.scalar_valid = 1;
-    f.scalar = random_long();
-    return f;
+    return stimulus.arith_vx(vd, vs2, masked);
   endfunction
 
   function automatic fields_t mask_compare(int vd, int vs1, int vs2);
-    fields_t f = blank();
-    f.kind = 4;
-    f.vd = vd;
-    f.vs1 = vs1;
-    f.vs2 = vs2;
-    f.vd_write = 1;
-    f.vs1_read = 1;
-    f.vs2_read = 1;
-    return f;
+    return stimulus.mask_compare(vd, vs1, vs2);
   endfunction
 
   function automatic fields_t load_unit(int vd, int eew);
-    fields_t f = blank();
-    f.kind = 7;
-    f.vd = vd;
-    f.eew = eew;
-    f.vd_write = 1;
-    return f;
+    return stimulus.load_unit(vd, eew);
   endfunction
 
   function automatic fields_t store_unit(int vd, int eew);
-    fields_t f = blank();
-    f.kind = 9;
-    f.vd = vd;
-    f.eew = eew;
-    f.vd_read = 1;
-    return f;
+    return stimulus.store_unit(vd, eew);
   endfunction
 
   function automatic fields_t vsetvli(int avl, int vtype, bit rd_valid);
-    fields_t f = blank();
-    f.kind = 13;
-    f.vtype = vtype;
-    f.avl_form = 0;
-    f.scalar_valid = 1;
-    f.scalar = {32'(random_word()), 32'(avl)};
-    f.rd = random_range(1, 255);
-    f.rd_valid = rd_valid;
-    return f;
+    return stimulus.vsetvli(avl, vtype, rd_valid);
   endfunction
 
   function automatic fields_t vsetvl_keep(int vtype);
-    fields_t f = blank();
-    f.kind = 13;
-    f.vtype = vtype;
-    f.avl_form = 2;
-    return f;
+    return stimulus.vsetvl_keep(vtype);
   endfunction
 
-  // vtype after a configuration instruction
   function automatic logic [8:0] config_vtype(fields_t f);
-    int vlmul;
-    int vsew;
-    vlmul = f.vtype & 7;
-    vsew = (f.vtype >> 3) & 7;
-    if (f.avl_form >= 4 || vlmul == 4 || vsew > 3)
-      return 9'h100;
-    if (vlmul >= 5 && (8 << vsew) > (64 >> (8 - vlmul)))
-      return 9'h100;
-    return {1'b0, f.vtype[7:0]};
+    return stimulus.config_vtype(f);
+  endfunction
+
+  function automatic fields_t random_config();
+    return stimulus.random_config();
+  endfunction
+
+  function automatic fields_t kind_instruction(int kind, logic [8:0] vtype);
+    return stimulus.kind_instruction(kind, vtype);
+  endfunction
+
+  function automatic fields_t random_instruction(logic [8:0] vtype);
+    return stimulus.random_instruction(vtype);
   endfunction
 
   // Checkpoint regions of the dispatch block
@@ -451,6 +761,7 @@ module vector_rename_tb;
   int watched_ready;
 
   // Recovery bookkeeping
+  int pin_exception_cycle;
   int doom_seq[$];
   int doom_until[$];
   int doom_all_until;
@@ -534,29 +845,8 @@ module vector_rename_tb;
     return int'(value[0]) + int'(value[1]) + int'(value[2]) + int'(value[3]);
   endfunction
 
-  // Unknown bits in the outputs of one cycle
   // The compares act only in a four-state simulator, since the Verilator build of the bench is two-state.
-  function automatic void check_unknown(int cycle);
-    if ($isunknown(seen_dispatch_ready))
-      fail($sformatf("dispatch_ready %b has unknown bits in cycle %0d", seen_dispatch_ready, cycle));
-    if ($isunknown(seen_uop_valid))
-      fail($sformatf("uop_valid %b has unknown bits in cycle %0d", seen_uop_valid, cycle));
-    if ($isunknown(seen_vl_valid))
-      fail($sformatf("vl_result_valid is unknown in cycle %0d", cycle));
-    else if (seen_vl_valid === 1'b1 && ($isunknown(seen_vl) || $isunknown(seen_vl_rd)))
-      fail($sformatf("vl result vl %b rd %b has unknown bits in cycle %0d", seen_vl, seen_vl_rd, cycle));
-    for (int slot = 0; slot < 4; slot++)
-      if (seen_uop_valid[slot] === 1'b1) begin
-        if ($isunknown(seen_uop_data[90 * slot +: 90]))
-          fail($sformatf("uop_data slot %0d %b has unknown bits in cycle %0d", slot, seen_uop_data[90 * slot +: 90],
-                         cycle));
-        if ($isunknown(seen_scalar_valid[slot]))
-          fail($sformatf("uop_scalar_valid of slot %0d is unknown in cycle %0d", slot, cycle));
-        else if (seen_scalar_valid[slot] === 1'b1 && $isunknown(seen_scalar_data[64 * slot +: 64]))
-          fail($sformatf("uop_scalar_data slot %0d %b has unknown bits in cycle %0d", slot,
-                         seen_scalar_data[64 * slot +: 64], cycle));
-      end
-  endfunction
+  `include "unknown_outputs.svh"
 
   // Dispatch block
   function automatic int allocate_id();
@@ -679,230 +969,6 @@ module vector_rename_tb;
     if (trace && entry.bits[129])
       $display("trace %0d: push mark id %0d region %0d", edge_count, entry.bits[134:130], generation_region.number);
     return entry;
-  endfunction
-
-  function automatic int aligned_register(int group_log);
-    return (random_range(0, 31) >> group_log) << group_log;
-  endfunction
-
-  function automatic fields_t random_config();
-    fields_t f;
-    int vlmul;
-    int vsew;
-    int pick;
-
-    pick = random_range(0, 99);
-    if (pick < 70)
-      vlmul = random_range(0, 3);
-    else if (pick < 95)
-      vlmul = random_range(5, 7);
-    else
-      vlmul = 4;
-    if (chance(95))
-      vsew = random_range(0, 3);
-    else
-      vsew = random_range(4, 7);
-    f = vsetvli(random_range(0, 300), vtype_code(vlmul, vsew, chance(50), chance(50)), chance(60));
-    pick = random_range(0, 99);
-    if (pick < 45)
-      f.avl_form = 0;
-    else if (pick < 60) begin
-      f.avl_form = 1;
-      f.scalar_valid = 0;
-    end
-    else if (pick < 75) begin
-      f.avl_form = 2;
-      f.scalar_valid = 0;
-      f.rd_valid = 0;
-    end
-    else if (pick < 95) begin
-      f.avl_form = 3;
-      f.scalar_valid = 0;
-      f.avl_imm = random_range(0, 31);
-    end
-    else
-      f.avl_form = random_range(4, 7);
-    if (f.avl_form == 0 && chance(10))
-      f.scalar = random_long();
-    return f;
-  endfunction
-
-  // Instruction of one kind
-  function automatic fields_t kind_instruction(int kind, logic [8:0] vtype);
-    fields_t f;
-    int l;
-    int lmul_log;
-    int vsew;
-    bit vill;
-    int eew;
-    int l_mem;
-
-    vill = vtype[8];
-    vsew = vill ? 0 : int'(vtype[5:3]);
-    l = (vill || vtype[2:0] > 3) ? 0 : int'(vtype[2:0]);
-    lmul_log = (!vill && vtype[2:0] >= 5) ? int'(vtype[2:0]) - 8 : l;
-    f = blank();
-
-    // memory element width with a data group of at most eight registers
-    if (vill)
-      eew = 0;
-    else
-      eew = random_range(0, (vsew + 3 - lmul_log < 3) ? vsew + 3 - lmul_log : 3);
-    l_mem = lmul_log + eew - vsew;
-    if (l_mem < 0)
-      l_mem = 0;
-    if (l_mem > 3)
-      l_mem = 3;
-
-    f.kind = kind;
-    case (kind)
-      0: begin
-        f.vd = aligned_register(l);
-        f.vs2 = aligned_register(l);
-        f.vd_write = 1;
-        f.vs2_read = 1;
-        f.masked = chance(30);
-        f.vd_read = chance(15);
-        case (random_range(0, 9))
-          0, 1, 2, 3, 4: begin
-            f.vs1 = aligned_register(l);
-            f.vs1_read = 1;
-          end
-          5, 6, 7, 8: begin
-            f.scalar_valid = 1;
-            f.scalar = random_long();
-          end
-          default: ;
-        endcase
-      end
-      1, 2, 3: begin
-        f.vd = aligned_register((kind == 3) ? l : l + 1);
-        f.vs1 = aligned_register(l);
-        f.vs2 = aligned_register((kind == 1) ? l : l + 1);
-        f.vd_write = 1;
-        f.vs1_read = chance(60);
-        f.vs2_read = 1;
-        f.masked = chance(25);
-        if (!f.vs1_read) begin
-          f.scalar_valid = 1;
-          f.scalar = random_long();
-        end
-      end
-      4: begin
-        f.vd = random_range(0, 31);
-        f.vs1 = aligned_register(l);
-        f.vs2 = aligned_register(l);
-        f.vd_write = 1;
-        f.vs1_read = chance(60);
-        f.vs2_read = 1;
-        f.masked = chance(20);
-        if (!f.vs1_read) begin
-          f.scalar_valid = 1;
-          f.scalar = random_long();
-        end
-      end
-      5: begin
-        f.vd = random_range(0, 31);
-        f.vs1 = random_range(0, 31);
-        f.vs2 = aligned_register(l);
-        f.vd_write = 1;
-        f.vs1_read = 1;
-        f.vs2_read = 1;
-        f.masked = chance(20);
-      end
-      6: begin
-        f.vd = aligned_register(l);
-        f.vs1 = aligned_register(l);
-        f.vs2 = aligned_register(l);
-        f.vd_write = 1;
-        f.vs1_read = chance(50);
-        f.vs2_read = 1;
-        f.masked = chance(20);
-      end
-      7, 9: begin
-        f.eew = eew;
-        f.vd = aligned_register(l_mem);
-        f.vd_write = kind == 7;
-        f.vd_read = kind == 9;
-        f.masked = chance(20);
-        f.scalar_valid = chance(40);
-        f.scalar = random_long();
-      end
-      8, 10: begin
-        f.eew = eew;
-        f.vd = aligned_register(l);
-        f.vs2 = aligned_register(l_mem);
-        f.vd_write = kind == 8;
-        f.vd_read = kind == 10;
-        f.vs2_read = 1;
-        f.masked = chance(20);
-      end
-      11: begin
-        f.eew = random_range(0, 3);
-        f.vd = aligned_register(f.eew);
-        f.vs2 = aligned_register(f.eew);
-        case (random_range(0, 2))
-          0: f.vd_write = 1;
-          1: f.vd_read = 1;
-          default: begin
-            f.vd_write = 1;
-            f.vs2_read = 1;
-          end
-        endcase
-      end
-      13: f = random_config();
-      default: begin
-        f.vd = random_range(0, 31);
-        f.vs1 = random_range(0, 31);
-        f.vs2 = random_range(0, 31);
-        if (chance(50)) begin
-          f.vd_write = 1;
-          f.scalar_valid = 1;
-          f.scalar = random_long();
-        end
-        else
-          f.vs2_read = 1;
-      end
-    endcase
-    return f;
-  endfunction
-
-  // Random instruction for the vtype believed to be in effect
-  function automatic fields_t random_instruction(logic [8:0] vtype);
-    int l;
-    int pick;
-    int kind;
-
-    l = (vtype[8] || vtype[2:0] > 3) ? 0 : int'(vtype[2:0]);
-    pick = random_range(0, 99);
-    if (pick < 36)
-      kind = 0;
-    else if (pick < 44)
-      kind = (l <= 2) ? random_range(1, 3) : 0;
-    else if (pick < 50)
-      kind = 4;
-    else if (pick < 54)
-      kind = 5;
-    else if (pick < 57)
-      kind = (l <= 2 || chance(20)) ? 6 : 0;
-    else if (pick < 67)
-      kind = 7;
-    else if (pick < 71)
-      kind = 8;
-    else if (pick < 79)
-      kind = 9;
-    else if (pick < 82)
-      kind = 10;
-    else if (pick < 85)
-      kind = 11;
-    else if (pick < 90) begin
-      kind = 12;
-      if (!chance(90))
-        kind = random_range(14, 15);
-    end
-    else
-      kind = 13;
-    return kind_instruction(kind, vtype);
   endfunction
 
   // Strip-mined loops of the workload
@@ -1181,8 +1247,12 @@ module vector_rename_tb;
       return;
     end
 
-    if (e - 1 >= outputs_known_from)
-      check_unknown(e - 1);
+    if (e - 1 >= outputs_known_from) begin
+      text = unknown_outputs(seen_dispatch_ready, seen_uop_valid, seen_uop_data, seen_scalar_valid, seen_scalar_data,
+                             seen_vl_valid, seen_vl, seen_vl_rd);
+      if (text != "")
+        fail($sformatf("unknown bits in cycle %0d: %s", e - 1, text));
+    end
 
     // reset windows
     if (in_quiet_window(e - 1, 2) && seen_dispatch_ready !== 4'b0000)
@@ -1330,6 +1400,14 @@ module vector_rename_tb;
         last_recovery_edge = e;
       end
       mispredict_now = branch_valid && branch_mispredict && !retire_exception;
+
+      // The dispatch block sends nothing in the cycle of an exception or in the two cycles after it, which is why no
+      // instruction waits in the queue at the committed restore.
+      if (retire_exception)
+        pin_exception_cycle = e - 1;
+      if (dispatch_valid != 0 && e - 1 - pin_exception_cycle <= 2)
+        fail($sformatf("dispatch_valid %b in cycle %0d, %0d cycles after the exception in cycle %0d", dispatch_valid,
+                       e - 1, e - 1 - pin_exception_cycle, pin_exception_cycle));
 
       // dispatch acceptances
       both = dispatch_valid & seen_dispatch_ready;
@@ -2092,9 +2170,7 @@ module vector_rename_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
-    if (random_state == 0)
-      random_state = 1;
+    stimulus = new(seed);
     model = new();
 
     edge_count = 0;
@@ -2157,6 +2233,7 @@ module vector_rename_tb;
     next_region_position = 0;
     stream_position = 0;
     last_recovery_edge = -100;
+    pin_exception_cycle = -100;
     check_resume = 0;
     resume_armed = 0;
     resume_worst = 0;

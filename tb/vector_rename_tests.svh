@@ -2136,37 +2136,137 @@
   endfunction
 
   // Phases named in +test, separated by commas, run in turn
-  task automatic run_phase(string name);
+  // Each phase is a process of its own, which starts when running_phase names it and clears running_phase at its end.
+  // A process is compiled with every task that it calls into one C++ coroutine, so this keeps each one small.
+  typedef enum int {
+    PHASE_NONE, PHASE_WORKLOAD, PHASE_LATENCY, PHASE_RECOVERY, PHASE_CHECKPOINT_IDS, PHASE_WRITEBACK_WINDOW,
+    PHASE_CONFIG, PHASE_QUEUE_ALIAS, PHASE_CRACKING, PHASE_TRIM, PHASE_RESET_CORE, PHASE_RESET_RING, PHASE_RANDOM,
+    PHASE_REUSE_LIVE_ID, PHASE_EARLY_RETIRE
+  } phase_t;
+  phase_t running_phase = PHASE_NONE;
+
+  function automatic phase_t phase_of(string name);
     case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "recovery": test_recovery();
-      "checkpoint_ids": test_checkpoint_ids();
-      "writeback_window": test_writeback_window();
-      "config": test_config();
-      "queue_alias": test_queue_alias();
-      "cracking": test_cracking();
-      "trim": test_trim();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "random": test_random();
-      "reuse_live_id": test_reuse_live_id();
-      "early_retire": test_early_retire();
-      default: fail($sformatf("unknown test %s", name));
+      "workload": return PHASE_WORKLOAD;
+      "latency": return PHASE_LATENCY;
+      "recovery": return PHASE_RECOVERY;
+      "checkpoint_ids": return PHASE_CHECKPOINT_IDS;
+      "writeback_window": return PHASE_WRITEBACK_WINDOW;
+      "config": return PHASE_CONFIG;
+      "queue_alias": return PHASE_QUEUE_ALIAS;
+      "cracking": return PHASE_CRACKING;
+      "trim": return PHASE_TRIM;
+      "reset_core": return PHASE_RESET_CORE;
+      "reset_ring": return PHASE_RESET_RING;
+      "random": return PHASE_RANDOM;
+      "reuse_live_id": return PHASE_REUSE_LIVE_ID;
+      "early_retire": return PHASE_EARLY_RETIRE;
+      default: return PHASE_NONE;
     endcase
-  endtask
+  endfunction
 
   initial begin
     int first;
+    phase_t phase;
     expected_mode = 0;
     wait_edges(60);
     first = 0;
     for (int i = 0; i <= test_name.len(); i++)
       if (i == test_name.len() || test_name[i] == ",") begin
-        run_phase(test_name.substr(first, i - 1));
+        phase = phase_of(test_name.substr(first, i - 1));
+        if (phase == PHASE_NONE)
+          fail($sformatf("unknown test %s", test_name.substr(first, i - 1)));
+        else begin
+          running_phase = phase;
+          wait (running_phase == PHASE_NONE);
+        end
         first = i + 1;
       end
     finish_test();
+  end
+
+  always begin
+    wait (running_phase == PHASE_WORKLOAD);
+    test_workload();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_LATENCY);
+    test_latency();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_RECOVERY);
+    test_recovery();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_CHECKPOINT_IDS);
+    test_checkpoint_ids();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_WRITEBACK_WINDOW);
+    test_writeback_window();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_CONFIG);
+    test_config();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_QUEUE_ALIAS);
+    test_queue_alias();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_CRACKING);
+    test_cracking();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_TRIM);
+    test_trim();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_RESET_CORE);
+    test_reset_core();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_RESET_RING);
+    test_reset_ring();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_RANDOM);
+    test_random();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_REUSE_LIVE_ID);
+    test_reuse_live_id();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_EARLY_RETIRE);
+    test_early_retire();
+    running_phase = PHASE_NONE;
   end
 
   always @(edge_done)

@@ -8,8 +8,7 @@ mkdir -p $build
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-# The bench inlines into one coroutine of some 27 MB of C++, which takes 18
-# minutes at the default optimisation and under 2 without it
+# The run is short, so the bench is built without C++ optimisation
 verilator --binary --timing -Wno-fatal -Itb --top-module vector_rename_tb -Mdir $build -o negative -j 4 \
   -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
   $bench $rtl rtl/macro_models/*.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
