@@ -342,11 +342,19 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        field of a transferred micro-op, the vl result and
        ``dispatch_ready``, from the first cycle after each reset. Sign-off
        runs the bench in Verilator, which is two-state, so the check cannot
-       fire there and the survivor is not caught (r07). The bench does not
-       compile in Icarus (unpacked structs, queues of classes and
-       associative arrays are not supported), so the check has not been
-       seen to fail yet.
-     - Every bench run, in r07. A four-state run of the bench is open.
+       fire there and the survivor is not caught (r07, and again at
+       6191d09). The bench does not compile in Icarus (unpacked structs,
+       queues of classes and associative arrays are not supported), so the
+       check now sits in tb/unknown_outputs.svh, which the bench includes
+       unchanged and a short Icarus case also includes. In that case the
+       check must report exactly one unknown bit of a transferred micro-op's
+       destination tag, and nothing for known outputs or for a slot that
+       holds no micro-op. It did, and it failed the case when the check was
+       silenced or judged empty slots. Icarus 13 answers ``$isunknown``
+       wrongly on an indexed part select, so each slot is copied first.
+     - Every bench run, and ``make ci-negative``
+       (tests/negative_unknown_bits.sh). A four-state run of the whole
+       bench is still open.
    * - R29
      - minor, examined
      - The survivor at recovery_control.v:165 holds off the queue's read
@@ -358,11 +366,17 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        and no new instruction is readable in the queue before the fourth.
        A probe bound into the RTL over the twelve bench runs counted 348
        restores, none with an entry waiting. The mutation therefore has no
-       visible effect, and we take it as equivalent. The check sits in the
-       probe, not yet in the bench, because the bench also runs on the flat
-       netlists, where the RTL's internal names do not exist.
-     - The probe (not committed) and ``+test=trim,early_retire``, whose
-       retires come in the first cycle allowed.
+       visible effect, and we take it as equivalent. The bench also runs on
+       the flat netlists, where the RTL's internal names do not exist, so it
+       checks at the ports the one premise that shows there: no instruction
+       is dispatched in the cycle of the exception or the two cycles after
+       it (Interface of vector_rename, Recovery). A bench copy that let
+       dispatch resume one cycle early failed ``recovery`` and
+       ``trim,early_retire`` on that check. The restore's timing and the
+       queue's two edges stay internal, seen by the probe alone.
+     - Every bench run (the dispatch check), the probe (not committed) and
+       ``+test=trim,early_retire``, whose retires come in the first cycle
+       allowed.
    * - R30
      - serious for a chip fed from bumps, open
      - Sign-off feeds each rail over its 33 M9 pin shapes and read 1.40% on

@@ -312,7 +312,10 @@ This rests on the RTL's timing as read and on a probe bound into the RTL,
 which over the twelve bench runs counted 348 committed restores (125 two
 cycles and 223 three cycles after the registered exception), none with a
 queue entry waiting, and no new queue entry earlier than four cycles after
-the exception (commit 02bd95d).
+the exception (commit 02bd95d). Of the three premises, only the first can be
+seen at the ports, and the bench checks it on every run: no instruction may
+be dispatched in the cycle of the exception or in the two cycles after it.
+The other two are internal timing, which the probe alone has seen.
 
 Resets and crossings
 --------------------

@@ -64,7 +64,8 @@ The test command, which CI runs, is:
     make -j 8 ci
 
 It runs `signoff run signoff/vector_rename.toml --only lock,design,bench,coverage,mutants`,
-the RTL assertion on a live checkpoint id, the flow through global placement
+the RTL assertion on a live checkpoint id, the bench's unknown-bit check in
+Icarus on a micro-op with one unknown bit, the flow through global placement
 with its constraint, macro and supply checks, the floorplan and scan check,
 and `signoff run --early` on the placed database.
 
@@ -144,13 +145,14 @@ reading of r06). In short:
 - Four mutants survive, within the bars. Two lost resets of map restore
   selects (map_table.v:81) hold the reset off, and we take them as
   equivalent. The premark tag select (map_table.v:115) is pushed past its
-  window, whose value is undefined: the bench now fails on unknown bits,
-  but sign-off's simulations are two-state and the bench does not compile
-  in Icarus, so that check has not been seen to fail. The queue read block
-  in the committed restore (recovery_control.v:165) has no visible effect,
-  since no instruction is in the queue then (specification, Rename log).
-  That rests on a probe bound into the RTL, and a bench assertion of it is
-  still to come.
+  window, whose value is undefined. The bench fails on unknown bits, and
+  that check fires in Icarus on a planted unknown bit (`make ci-negative`),
+  but sign-off's simulations are two-state and the whole bench does not
+  compile in Icarus, so the survivor stays. The queue read block in the
+  committed restore (recovery_control.v:165) has no visible effect, since
+  no instruction is in the queue then (specification, Rename log). The
+  bench checks the premise that shows at the ports on every run, and the
+  rest rests on a probe bound into the RTL.
 - A mirrored instance would put pins off the routing tracks, so the block
   is placed at R0 only, and its timing models carry neither the derates
   nor the uncertainty (integration notes).
