@@ -447,8 +447,16 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        every target at once, and the early sign-off run no longer waits for
        the flow checks. Global placement is not thread bound (its CPU time
        equals its wall time, mostly in timing-driven repair), so more threads
-       would not shorten it. Sign-off's own bench build stays the longest
-       job. runs/r07_signoff.rst gives the times before and after.
+       would not shorten it. runs/r07_signoff.rst gives those times. Then
+       the bench itself was split (6191d09): each ``+test`` phase is a
+       process of its own and the random generators are methods of one
+       object, so Verilator no longer inlines the whole bench into one
+       coroutine. Its largest C++ function fell from 31.0 MB to 2.7 MB and
+       the C++ build at ``-j 4`` from 30.6 to 1.9 minutes, with identical
+       run logs. A clean clone of 6191d09 then passed ``.ci/run`` with an
+       empty HOME in 29.7 minutes beside a detailed route, against 68
+       minutes for 02bd95d. Sign-off's function group ended after about 10
+       minutes, so CI is now bound by the flow through global placement.
      - ``.ci/run``.
    * - R36
      - serious for integration, open

@@ -156,6 +156,7 @@ reading of r06). In short:
 - A mirrored instance would put pins off the routing tracks, so the block
   is placed at R0 only, and its timing models carry neither the derates
   nor the uncertainty (integration notes).
-- CI takes about 43 minutes on a loaded machine. It is bound by sign-off's
-  bench, coverage and mutant builds, each of which compiles the bench's
-  main process as one coroutine of about 27 MB of C++ (runs/r07_signoff.rst).
+- CI took 29.7 minutes on a clean clone of 6191d09 beside a detailed
+  route, against the aim of 20. Since the bench was split into a process a
+  phase, it is bound by the flow through global placement, not by
+  sign-off's bench builds (design review, R35).
