@@ -457,7 +457,9 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        empty HOME in 29.7 minutes beside a detailed route, against 68
        minutes for 02bd95d. Sign-off's function group ended after about 10
        minutes, so CI is now bound by the flow through global placement.
-     - ``.ci/run``.
+       Sign-off's gatesim check with the split bench on the netlists of r07
+       passed 24 of 24 runs in 641 s at ``-j 4``.
+     - ``.ci/run``, and ``signoff run --only gatesim`` at 6191d09.
    * - R36
      - serious for integration, open
      - A mirrored instance does not put its pins on the routing tracks: MY
