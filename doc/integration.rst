@@ -9,11 +9,14 @@ specified in the Interface of vector_rename, and how the block works in the
 Specification of vector_rename. These notes cover what the chip team needs to
 place, time, feed and test one instance.
 
-Every figure names the run that made it. The figures here come from run r07,
-the rebuilt ECO database, whose whole sign-off run at commit 02bd95d ended
-SIGNOFF PASS with 29 checks passed. The register-file macros have a typical
-Liberty view only, and their delays carry a 10% derate in our constraints, so
-every figure that rests on that view is marked as an estimate.
+Every figure names the run that made it. The figures here come from release
+run r08 at commit 59b7f66, which built every stage from an empty build
+folder and ended SIGNOFF PASS under the release bars with 30 checks passed.
+Its databases and views are byte for byte those of run r07, so the few
+figures that were measured by hand on r07's abstract or database hold for
+r08 unchanged. The register-file macros have a typical Liberty view only,
+and their delays carry a 10% derate in our constraints, so every figure that
+rests on that view is marked as an estimate.
 
 Hand-off views
 --------------
@@ -61,14 +64,14 @@ and need nothing else.
 Placement
 ---------
 
-.. list-table:: Outline (r07 abstract)
+.. list-table:: Outline (r08 abstract)
    :header-rows: 1
    :widths: 25 75
 
    * - Item
      - Value
    * - Die
-     - an L inside a 181.98 um square, 33,116.7 um2 (r07), under the
+     - an L inside a 181.98 um square, 33,116.7 um2 (r08), under the
        specification's ceiling of 33,117 um2
    * - Die polygon
      - (0, 0), (181.98, 0), (181.98, 110.16), (110.16, 110.16),
@@ -84,7 +87,7 @@ Placement
 
 The notch is left to the scalar dispatch block. The block has no cell, row,
 supply strap or wire there, and the abstract's obstructions are cut to the L,
-so the notch is free on every layer (r07 floorplan check).
+so the notch is free on every layer (r08 floorplan check).
 
 Place the instance at R0 only. The notch must hold the dispatch block, with
 ``core_clk`` at its inner corner under the core clock spine, and each edge's
@@ -98,13 +101,13 @@ two pin layers of an edge against each other on the kit's track grid, so a
 mirrored instance cannot be placed with all its pins on tracks. With the kit's
 tracks at the top, MY leaves 608 of the 1,218 pins on the notch floor and the
 south edge between M3 or M5 tracks, MX leaves 64 of the 129 pins on the notch
-wall and the west edge between M4 or M6 tracks, and R180 both (r07 abstract).
+wall and the west edge between M4 or M6 tracks, and R180 both (r08 abstract).
 The abstract has no SYMMETRY statement, so it declares no orientation but R0.
 A mirrored core would need a mirrored build of the block, which is not
 provided.
 
 At R0 every signal pin lies on the kit's tracks when the instance's origin is
-on a multiple of 0.144 um in x and 0.192 um in y (r07 abstract).
+on a multiple of 0.144 um in x and 0.192 um in y (r08 abstract).
 
 Keep a placement halo of at least 1.08 um around the whole outline, the notch
 edges included. That is the margin the block keeps between its edge and its
@@ -115,7 +118,7 @@ The top routes no signal over the block. The abstract obstructs M1 to M9
 over the whole L and leaves the layer above M9 free, so that the chip can
 reach the M9 supply pins from it. The layers are in use as follows.
 
-.. list-table:: Layers over the block (r07)
+.. list-table:: Layers over the block (r08)
    :header-rows: 1
    :widths: 15 60 25
 
@@ -146,10 +149,10 @@ and as wide as its layer's minimum width. Positions are pin centres along the
 edge in um, from the block's origin at its south-west corner, and a bus row
 gives the first and last bit in the listed order.
 
-Every signal port has its own buffer inside the block (r07 sign-off found no
+Every signal port has its own buffer inside the block (r08 sign-off found no
 port that meets logic without one).
 
-.. list-table:: Notch floor at y = 110.16, facing north, 557 pins at about 0.127 um (r07 abstract)
+.. list-table:: Notch floor at y = 110.16, facing north, 557 pins at about 0.127 um (r08 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -204,7 +207,7 @@ port that meets logic without one).
      - 163.596
      - 180.909
 
-.. list-table:: Notch wall at x = 110.16, facing east, 23 pins at about 0.43 um (r07 abstract)
+.. list-table:: Notch wall at x = 110.16, facing east, 23 pins at about 0.43 um (r08 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -239,7 +242,7 @@ port that meets logic without one).
      - 116.496
      - 119.952
 
-.. list-table:: South edge at y = 0, facing south, 661 pins at about 0.171 um (r07 abstract)
+.. list-table:: South edge at y = 0, facing south, 661 pins at about 0.171 um (r08 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -344,7 +347,7 @@ port that meets logic without one).
      - 122.076
      -
 
-.. list-table:: West edge at x = 0, facing west, 106 pins at about 0.46 um listed north to south (r07 abstract)
+.. list-table:: West edge at x = 0, facing west, 106 pins at about 0.46 um listed north to south (r08 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -434,7 +437,7 @@ port that meets logic without one).
      - 104.988
      - 103.116
 
-.. list-table:: Supply pins, M9 (r07 abstract)
+.. list-table:: Supply pins, M9 (r08 abstract)
    :header-rows: 1
    :widths: 12 12 76
 
@@ -466,9 +469,9 @@ enters on M4 on the west edge.
 
 The block was timed with every input, the clock pins included, driven by a
 ``BUFx2_ASAP7_75t_R``, so drive ``core_clk`` with a cell no weaker. Its pin
-capacitance is 2.5 fF in the SS model (r07).
+capacitance is 2.5 fF in the SS model (r08).
 
-.. list-table:: Clock figures of core_clk (r07)
+.. list-table:: Clock figures of core_clk (r08)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -503,8 +506,8 @@ constraints. Both count arrivals from the edge at the input of the
 pins included, so they hold a few ps that the models, which count from the
 pin, leave out. Sign-off also reads 108 ps at SS as its own skew measure
 (latest late arrival less earliest early arrival) and a clock slew of 54.1 ps
-at TT (limit 60 ps) (r07). The mean arrival at the 66 ``ring_clk`` port
-registers is 76.3 ps at SS, 56.0 ps at TT and 44.8 ps at FF (r07).
+at TT (limit 60 ps) (r08). The mean arrival at the 66 ``ring_clk`` port
+registers is 76.3 ps at SS, 56.0 ps at TT and 44.8 ps at FF (r08).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -517,7 +520,7 @@ edge at the ``core_clk`` or ``ring_clk`` pin. The clock pins also carry
 ``min_clock_tree_path`` and ``max_clock_tree_path``, the span of the tree
 inside the model.
 
-.. list-table:: What the models hold, from the edge at the clock pin (r07 views)
+.. list-table:: What the models hold, from the edge at the clock pin (r08 views)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -560,11 +563,11 @@ inside. We have not tried one on these views.
 The models leave out the 5% derates and the uncertainty of our constraints.
 Their arcs equal the block's paths without derates. ``uop_ready`` holds 105.5
 ps in the FF model, which is the un-derated path, while the same path with the
-derates needs 116.1 ps, and 126 ps with the 10 ps hold uncertainty (r07). The
+derates needs 116.1 ps, and 126 ps with the 10 ps hold uncertainty (r08). The
 top's derate reaches a clock-to-output arc, as it does any cell delay, but not
 a setup or hold arc, so the models read hold at the inputs about 10 ps better
 at FF than flat timing does, and setup about 18 ps better at SS (``uop_ready``,
-r07).
+r08).
 
 Balancing
 ~~~~~~~~~
@@ -572,7 +575,7 @@ Balancing
 The port budgets count from the mean clock arrival at the block's port
 registers, so the top should clock its registers that exchange data with the
 block at the edge at ``core_clk`` plus that arrival, which is 264.7 ps at SS,
-199.0 ps at TT and 162.3 ps at FF (r07). The offset shrinks by about 100 ps
+199.0 ps at TT and 162.3 ps at FF (r08). The offset shrinks by about 100 ps
 from SS to FF, as a tree of the kit's buffers does, so a top tree of the same
 kind of buffers keeps it at every corner. Our tree is built of the kit's LVT
 buffers, ``BUFx12f`` trunks, ``BUFx4f`` to ``BUFx12f`` in the trees,
@@ -587,8 +590,8 @@ The budgets let an input change at the mean port-register arrival (minimum
 input delay 0), and let the top capture an output at the same point (minimum
 output delay 0). Beyond that, the block keeps 8.2 ps at its worst input
 (``branch_valid``) and 43.1 ps at its worst output (``uop_scalar_data``) at FF
-(r07, every port in Port budgets below). Inside the block the worst hold path
-has 6.6 ps at FF (r07, an estimate, since it ends on a macro's address pin).
+(r08, every port in Port budgets below). Inside the block the worst hold path
+has 6.6 ps at FF (r08, an estimate, since it ends on a macro's address pin).
 Flat timing of a hierarchy in this kit has read hold inside a block 4 to 6 ps
 worse than the block alone. The top must therefore keep 6 ps beyond the input
 budget, so that no input changes earlier than 6 ps after the mean port-register
@@ -653,7 +656,7 @@ In ``func`` the two clocks are asynchronous, and the crossings between them
 are bounded by ``set_max_delay`` of 1,000 ps with no hold check. In ``shift``
 both clocks come from one tester clock and are timed together in phase.
 
-.. list-table:: Worst port slack against the budgets in func (r07 sign-off)
+.. list-table:: Worst port slack against the budgets in func (r08 sign-off)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -701,7 +704,7 @@ both clocks come from one tester clock and are timed together in phase.
      - 44.8 ps
 
 Input capacitance in the SS model is at most 5.5 fF on a functional input
-(``uop_ready``) and 7.9 fF on ``scan_in`` (r07).
+(``uop_ready``) and 7.9 fF on ``scan_in`` (r08).
 
 Power
 -----
@@ -714,15 +717,15 @@ M5 straps over their M4 supply bars.
 
 Sign-off treats each rail's 33 pin shapes as ideal sources along their whole
 length and reads a static drop of 1.40% on VDD (8.84 mV) and 1.44% on VSS
-(9.09 mV) at SS, both at the checkpoint macros on the west edge (r07,
+(9.09 mV) at SS, both at the checkpoint macros on the west edge (r08,
 estimate). The block draws 134.3 mW on the workload at SS, of which the macros
-take 106.4 mW (r07, estimate), so about 213 mA at 0.63 V.
+take 106.4 mW (r08, estimate), so about 213 mA at 0.63 V.
 
 The specification's limit is 2% per rail, and in a hierarchy the drops of the
 levels add. For the block to stay within it, the chip must join every one of
 the 33 M9 pin shapes of each rail, and its own drop from the supply to those
 shapes, at any point along them, must stay within 0.60% (3.8 mV) on VDD and
-0.56% (3.5 mV) on VSS at SS (r07, estimate).
+0.56% (3.5 mV) on VSS at SS (r08, estimate).
 
 Feeding the straps only under bumps does not reach that. Our own analysis
 (flow/ir.tcl) feeds each rail from 16 um bumps at a 50 um pitch, on sites of
@@ -732,7 +735,7 @@ it. The power is the workload's from the sign-off power table, with the
 macros' stated power on top, 134.3 mW in all. VDD then drops 5.04% (31.76 mV)
 at ``u_checkpoint.g_macro[2]`` and VSS 8.16% (51.42 mV) at
 ``u_checkpoint.g_macro[1]``, at (4.12, 43.25) and (4.12, 25.68) um on the
-west edge (r07, estimate). The current runs along the M9 straps from each
+west edge (r08, estimate). The current runs along the M9 straps from each
 bump, and the six checkpoint macros at the west edge draw the most, about
 37 mW. That is why VSS, whose first bump column is 50 um from that edge,
 reads more than VDD. A checkerboard of twice the bumps, on 25 by 25 um sites,
@@ -750,7 +753,7 @@ registers use synchronous reset. No order is required between them, and
 either may be asserted alone at any time. Our four-state reset simulation
 released both from power-up with the core first, reset each alone in
 mid-traffic and asserted both again in mid-run with the ring released first,
-with no unknown control output (r07). A reset pin must stay low for at least
+with no unknown control output (r08). A reset pin must stay low for at least
 two cycles of its own clock.
 
 .. list-table:: Core reset at the ports (Interface of vector_rename, Resets)
@@ -800,7 +803,7 @@ latch. No chain ends on a synchroniser's first stage. Every scan flop is an
 shifts data through unchanged and one of odd length inverts it. No scan flop
 has an asynchronous reset.
 
-.. list-table:: Chains (r07)
+.. list-table:: Chains (r08)
    :header-rows: 1
    :widths: 12 16 20 52
 
@@ -822,7 +825,7 @@ has an asynchronous reset.
      - 109 ``ring_clk`` flops, the lockup latch, then 968 core flops
 
 That is 8,618 scan flops, 8,509 on ``core_clk`` and 109 on ``ring_clk``. Our
-scan shift simulation shifted 256 or 257 bits through every chain of the r07
+scan shift simulation shifted 256 or 257 bits through every chain of the r08
 netlist with no mismatch, without cell delays.
 
 The lockup latch ``scan_lockup_latch`` is a ``DLLx1_ASAP7_75t_L`` on the
@@ -834,7 +837,7 @@ In ``shift`` both clocks run at 100 MHz in phase, ``scan_en`` is held high,
 every port has 4 ns each way and the outputs carry 10 fF (Port budgets). The
 worst setup slack in shift, 134.8 ps at SS, is on the core reset's path into
 its synchroniser, and the worst hold slack, 6.6 ps at FF, is the macro path of
-the functional mode (r07, an estimate). The timing models cover the functional
+the functional mode (r08, an estimate). The timing models cover the functional
 mode only, so time shift with the netlist, the parasitics and
 ``constraints/shift.sdc``. No capture mode is constrained
 or signed off. ``scan_en`` is held constant in both modes, and only the flow
@@ -880,7 +883,7 @@ SRAM arrival table
 ``runs/r07_sram_clock_arrival.csv`` gives the clock arrival at each of the 44
 macro clock pins (``wclk`` and ``rclk`` of the 22 macros) against the mean
 arrival of the registers that launch to the pin and capture from it, at SS
-and FF. It was made by scripts/clock_report.tcl on the r07 ECO database with
+and FF. It was made by scripts/clock_report.tcl on the r08 ECO database with
 its parasitics and the functional constraints, derates included. Arrivals
 count from the clock edge as in the clock figures above. Every figure in it is
 an estimate, since the macros' typical view serves both corners.
@@ -906,16 +909,16 @@ an estimate, since the macros' typical view serves both corners.
      - pin arrival less that mean
 
 Every macro clock pin lies within 20.1 ps of its registers' mean at SS and
-16.4 ps at FF (r07, estimate). A positive launch difference means that the
+16.4 ps at FF (r08, estimate). A positive launch difference means that the
 macro takes its inputs after they were launched, which eases setup and costs
 hold. A positive capture difference means that the macro's clock comes after
 that of the registers capturing its read data, which costs setup on the read
 path and eases its hold. For
-example, the worst setup path of r07 (11.2 ps at SS) reads queue macro
+example, the worst setup path of r08 (11.2 ps at SS) reads queue macro
 ``u_queue.g_bank[2].g_slice[0]``, whose ``rclk`` comes 11.1 ps after its
 capture registers at SS. The worst hold path (6.6 ps at FF) writes the address
 of log macro ``u_log.g_bank[3]``, whose ``wclk`` comes 7.3 ps after its launch
-registers at FF (r07, estimates).
+registers at FF (r08, estimates).
 
 Every macro path lies inside the block, so the table is for checking rather
 than for closing the chip. Add the top's arrival at ``core_clk`` to place the

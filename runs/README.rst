@@ -95,3 +95,13 @@ change needs a reason from a report, a review or a failing test.
      - 0 router markers; signoff drc passed
      - 92,718
      - 10,932
+   * - r08
+     - frozen RTL (3c5b2ae), as r05
+     - release run: every stage from an empty build folder in a fresh clone of 59b7f66, the ECO, the views and the whole sign-off run with ``--release``: SIGNOFF PASS, every database equal to r07's
+     - -1.8 (ECO route, own extraction), +11.2 (after the swap; signoff +11.21)
+     - 0 (signoff)
+     - +6.6 (signoff, FF)
+     - not reported by the incremental global route
+     - 0 router markers; signoff drc passed
+     - 92,718
+     - 10,932

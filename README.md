@@ -14,43 +14,47 @@ leaves the north-east corner to the scalar dispatch block.
 
 The picture is drawn by `make picture` from the routed GDS of run r07,
 after the ECO, without the supply mesh: the L, the 22 macros (queue `q`,
-checkpoint `c`, rename log `l`) and the signal layers. The whole sign-off run
-of r07, `make signoff SIGNOFF_FLAGS=--record` at commit 02bd95d on a
-database that make rebuilt from the changed ECO stage onwards, ended
-**SIGNOFF PASS** with 29 checks passed (runs/r07_signoff.rst). What remains
-open is listed at the end of this file.
+checkpoint `c`, rename log `l`) and the signal layers. Release run r08 built
+the same GDS again (identical by KLayout's comparison).
+
+**Release 1.0** is commit 59b7f66, tagged `v1.0`. Its release run r08,
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build
+folder, built every stage from committed files and ended **SIGNOFF PASS**
+with 30 checks passed under the release bars, and every own script passed
+(runs/r08_release.rst). Every database it built equals the one that r07
+signed off. What remains open is listed at the end of this file.
 
 ## Targets and results
 
-Figures name the run and the tool that made them: `signoff` (the whole run
-of r07 at commit 02bd95d, build/signoff/vector_rename/report.json), the
+Figures name the run and the tool that made them: `signoff` (release run
+r08 at commit 59b7f66, build/signoff/vector_rename/report.json), the
 project's own scripts on the same database (build/own/), or the flow's own
 reports.
 
 | Target (specification) | Limit | Measured | Run and source |
 |---|---|---|---|
-| Clock, slow corner setup | 1.111 ns, WNS >= 0 | +11.2 ps at SS (+233 ps TT, +286 ps FF) | r07, signoff |
-| Hold, every corner | met | +6.6 ps at FF, +11.7 ps at TT, +15.3 ps at SS | r07, signoff |
-| Throughput | 4.0 micro-ops a cycle | 4.0 (`FIGURE uops_per_cycle`) | r07, signoff bench (workload) |
-| Dispatch to first micro-op | at most 7 cycles | within 7 cycles (the bench checks the bound) | r07, signoff bench (test=latency) |
-| Redirect to renaming resumed | at most 5 cycles | r+4 at worst | r07, signoff bench (test=latency) |
-| Size | 85,248 cells synthesised (the plan's 50,000 corrected, specification, Size by unit) | 85,248 synthesised, 92,718 placed (taps, fill and decaps left out) | r07, signoff and cell_mix.tcl |
-| Die area | at most 33,117 um2 (goal) | 33,116.7 um2, an L in a 181.98 um square | r07, signoff |
-| Utilization of the L | 46% at RTL freeze | 47.6% at floorplan (r05), 50.9% routed | r07, check_floorplan.tcl |
-| Clock skew, flops and SRAM pins | 80 ps (spread of latest arrivals, specification, Clocks and test) | 66.0 ps SS, 34.0 ps FF; sign-off's `clock_skew_ns` 0.108 ns | r07, clock_report.tcl and signoff |
-| Clock insertion delay | 350 ps | 313.2 ps SS, 188.1 ps FF | r07, clock_report.tcl |
-| SRAM clock against its flops | hand-off table | within 20.1 ps SS and 16.4 ps FF (runs/r07_sram_clock_arrival.csv) | r07, clock_report.tcl |
-| Hold buffers | at most 10% of cell area | 3.00% (4,502 cells) | r07, cell_mix.tcl |
-| SLVT cells | at most 25% of cells | 0% (LVT and RVT only) | r07, cell_mix.tcl |
-| Static IR drop per rail | 2% | 1.40% VDD, 1.44% VSS (signoff, every M9 pin fed along its length); 5.04% VDD and 8.16% VSS fed from 16 um bumps at a 50 um pitch a rail (`make own-ir-bumps`), open | r07, signoff and flow/ir.tcl |
-| Electrical | slew 320 ps, no bare port | 0 pins over (worst 284 ps at SS), 0 ports without a buffer | r07, signoff |
-| Routing | no overflow, no DRC | 0 router markers, 0 opens or shorts; signoff drc passed (73 of 361 windows; 18 rules that stock blocks also break are not judged) | r07, signoff |
-| Power | for information | 134.3 mW on the workload at SS | r07, signoff |
-| Scan | 8 chains that shift | 8 chains of 1,077 to 1,078 shift 256 or 257 bits with no mismatch | r07, scan_shift_sim.sh |
-| Reset | no unknown control output | 0 unknown in four reset phases | r07, reset_sim.sh |
-| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | r07, signoff |
-| Coverage | 90% of lines and branches | 99.82% of lines, 99.27% of branches | r07, signoff |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r07, signoff |
+| Clock, slow corner setup | 1.111 ns, WNS >= 0 | +11.2 ps at SS (+233 ps TT, +286 ps FF) | r08, signoff |
+| Hold, every corner | met | +6.6 ps at FF, +11.7 ps at TT, +15.3 ps at SS | r08, signoff |
+| Throughput | 4.0 micro-ops a cycle | 4.0 (`FIGURE uops_per_cycle`) | r08, signoff bench (workload) |
+| Dispatch to first micro-op | at most 7 cycles | within 7 cycles (the bench checks the bound) | r08, signoff bench (test=latency) |
+| Redirect to renaming resumed | at most 5 cycles | r+4 at worst | r08, signoff bench (test=latency) |
+| Size | 85,248 cells synthesised (the plan's 50,000 corrected, specification, Size by unit) | 85,248 synthesised, 92,718 placed (taps, fill and decaps left out) | r08, signoff and cell_mix.tcl |
+| Die area | at most 33,117 um2 (goal) | 33,116.7 um2, an L in a 181.98 um square | r08, signoff |
+| Utilization of the L | 46% at RTL freeze | 47.6% at floorplan (r05), 50.9% routed | r08, check_floorplan.tcl |
+| Clock skew, flops and SRAM pins | 80 ps (spread of latest arrivals, specification, Clocks and test) | 66.0 ps SS, 34.0 ps FF; sign-off's `clock_skew_ns` 0.108 ns | r08, clock_report.tcl and signoff |
+| Clock insertion delay | 350 ps | 313.2 ps SS, 188.1 ps FF | r08, clock_report.tcl |
+| SRAM clock against its flops | hand-off table | within 20.1 ps SS and 16.4 ps FF (runs/r07_sram_clock_arrival.csv, equal in r08) | r08, clock_report.tcl |
+| Hold buffers | at most 10% of cell area | 3.00% (4,502 cells) | r08, cell_mix.tcl |
+| SLVT cells | at most 25% of cells | 0% (LVT and RVT only) | r08, cell_mix.tcl |
+| Static IR drop per rail | 2% | 1.40% VDD, 1.44% VSS (signoff, every M9 pin fed along its length); 5.04% VDD and 8.16% VSS fed from 16 um bumps at a 50 um pitch a rail (`make own-ir-bumps`), open | r08, signoff and flow/ir.tcl |
+| Electrical | slew 320 ps, no bare port | 0 pins over (worst 284 ps at SS), 0 ports without a buffer | r08, signoff |
+| Routing | no overflow, no DRC | 0 router markers, 0 opens or shorts; signoff drc passed (73 of 361 windows; 18 rules that stock blocks also break are not judged) | r08, signoff |
+| Power | for information | 134.3 mW on the workload at SS | r08, signoff |
+| Scan | 8 chains that shift | 8 chains of 1,077 to 1,078 shift 256 or 257 bits with no mismatch | r08, scan_shift_sim.sh |
+| Reset | no unknown control output | 0 unknown in four reset phases | r08, reset_sim.sh |
+| Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | r08, signoff |
+| Coverage | 90% of lines and branches | 99.82% of lines, 99.27% of branches | r08, signoff |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 30 checks passed | r08, signoff |
 
 ## Using the repository
 
@@ -106,6 +110,27 @@ The GDS, netlist, SPEF and database stay build results. The integration
 notes (doc/integration.rst) tell a chip team how to place, time, feed and
 test an instance.
 
+## Release 1.0
+
+Release 1.0 is the tree at commit 59b7f66 (annotated tag `v1.0`), signed off
+by release run r08. It contains:
+
+- the frozen RTL (3c5b2ae) and our models of the two macros;
+- the bench and the reference model;
+- the constraints of both modes;
+- the Yosys and OpenROAD flow with its ECO stage;
+- the sign-off configuration with the locked limits and an empty pending list;
+- the hand-off abstract and the SS, TT and FF timing models under views/;
+- the specification, interface, integration notes and design review;
+- the run records up to r07.
+
+`make views` builds the GDS, netlist, SPEF and SDC. The SRAM arrival table,
+the macros' power and every figure that rests on the macros' typical-only
+Liberty are estimates. The items under Open items below stay open in the
+release. Commits after 59b7f66 change the bench (a process a test phase, a
+dispatch check at exceptions, the unknown-bit case in Icarus) and the
+documents and runs, and they are not part of release 1.0.
+
 ## RTL freeze
 
 The RTL is frozen at commit 3c5b2ae, which cracks memory groups with the
@@ -133,11 +158,10 @@ freeze fixes is given in the specification (Floorplan).
 See signoff/pending, runs/ and the design review (rows R27 to R40 are the
 reading of r06). In short:
 
-- Nothing stands in signoff/pending: the whole sign-off run of r07 passed.
-- The release run, `make signoff` with `--release` on a fresh clone with an
-  empty build folder, has not been made yet.
+- Nothing stands in signoff/pending: release run r08 passed under the
+  release bars.
 - Fed from bumps alone (16 um at a 50 um pitch a rail), the block drops
-  more than 2% (5.04% on VDD and 8.16% on VSS, r07). The 2% target holds
+  more than 2% (5.04% on VDD and 8.16% on VSS, r08). The 2% target holds
   with every M9 pin fed along its length, as the specification (Power) and
   the integration notes (Power) state.
 - The block is 85,248 cells after synthesis and 92,718 placed, against the
