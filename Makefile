@@ -157,3 +157,6 @@ signoff: eco views
 	cat build/own/own_checks.log; \
 	$(MAKE) --no-print-directory own-ir-bumps || status=1; \
 	exit $$status
+
+# Release 1.1, the ring reach ECO
+include eco/ring_reach/ring_reach.mk

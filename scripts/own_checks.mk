@@ -23,8 +23,11 @@ unit-size: $(UNIT_SIZE_NETLIST)
 	  || { grep -E '^ERROR' $(OWN_BUILD_DIR)/unit_size.log || tail -5 $(OWN_BUILD_DIR)/unit_size.log; exit 1; }
 	@cat $(OWN_BUILD_DIR)/unit_size.txt
 
+# The RTL by default; an ECO names its patched copy
+RESET_SIM_SOURCES ?=
+
 own-reset-sim:
-	OWN_BUILD_DIR=$(OWN_BUILD_DIR) scripts/reset_sim.sh
+	OWN_BUILD_DIR=$(OWN_BUILD_DIR) scripts/reset_sim.sh $(RESET_SIM_SOURCES)
 
 own-scan-shift:
 	OWN_BUILD_DIR=$(OWN_BUILD_DIR) scripts/scan_shift_sim.sh $(OWN_SCAN_NETLIST)
