@@ -63,7 +63,7 @@ foreach {cone_net register pin} $cone_leaves {
   }
   dict set net_of $cone_net [$iterm getNet]
 }
-set leaf_nets [lsort -unique [lmap {cone_net register pin} $cone_leaves {[[dict get $net_of $cone_net] getName]}]]
+set leaf_nets [lsort -unique [lmap {cone_net register pin} $cone_leaves {[dict get $net_of $cone_net] getName}]]
 
 # Fill leaves with the old layout, and the incremental global route starts
 # from the routed database
