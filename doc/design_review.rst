@@ -387,15 +387,24 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        checkpoint macro at the west edge (x = 4.1 um). VSS reads 1.6 times
        VDD because its first column of bumps stands 50 um from the west
        edge and VDD's 25 um, while the six checkpoint macros, about 37 mW,
-       lie within 20 um of that edge.
+       lie within 20 um of that edge. That power gives each macro its
+       Liberty clock energy and the specification's figure together. With
+       each macro at the specification's figure alone (57.5 mW), the
+       release database still drops 3.28% on VDD and 4.95% on VSS from the
+       same bumps (r08).
      - None in the block. The M9 straps already cover three quarters of the
        layer, and a checkerboard of twice the bumps (25 um sites) still
-       drops 4.84% and 5.87%, so no bump assignment on these sites meets 2%.
-       The specification (Power) now states that the 2% target assumes
-       every M9 pin fed along its length, and the integration notes (Power)
-       give what the chip must provide.
+       drops 4.84% and 5.87%, and 2.78% and 3.43% at the specification's
+       macro power, so no bump assignment on these sites meets 2%. VSS is
+       bound by its feed, 50 um of M8 from the first VSS column to the
+       checkpoint macros. VDD is worst at a row end beside the first queue
+       bank, whose rails reach M5 only 5 um away because the nearer strap
+       falls in the macro's halo. The specification (Power) now states that
+       the 2% target assumes every M9 pin fed along its length, and the
+       integration notes (Power) give what the chip must provide.
      - ``make own-ir-bumps`` in every whole run (flow/ir.tcl); r07 gives
-       the figure on the final database.
+       the figure on the final database. ``make own-ir-spec-macros`` gives
+       it with the specification's macro power alone (r08 database).
    * - R31
      - minor, fixed
      - The specification and README planned about 50,000 cells. Synthesis

@@ -718,14 +718,42 @@ M5 straps over their M4 supply bars.
 Sign-off treats each rail's 33 pin shapes as ideal sources along their whole
 length and reads a static drop of 1.40% on VDD (8.84 mV) and 1.44% on VSS
 (9.09 mV) at SS, both at the checkpoint macros on the west edge (r08,
-estimate). The block draws 134.3 mW on the workload at SS, of which the macros
-take 106.4 mW (r08, estimate), so about 213 mA at 0.63 V.
+estimate).
+
+The draw depends on how the macros' power is counted. The kit's Liberty for
+both macros gives each clock pin 1.345 pJ an edge, 4.8 mW a macro at 900 MHz
+when its clocks never stop, and sign-off adds the specification's 1.2 mW for
+each 32x46 and 2.0 mW for each 64x64 macro on top. Sign-off's 134.3 mW is
+therefore an upper bound, and with each macro at the specification's figure
+alone the block draws 57.5 mW. The current is the power divided by the
+supply of the corner at which it was computed, 0.63 V at SS.
+
+.. list-table:: Draw on the workload at SS (r08, estimate)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macro power taken
+     - Standard cells
+     - Macros
+     - Block
+     - Current
+   * - Liberty and the specification's figure (sign-off)
+     - 27.9 mW
+     - 106.4 mW
+     - 134.3 mW
+     - 213 mA
+   * - The specification's figure alone
+     - 27.9 mW
+     - 29.6 mW
+     - 57.5 mW
+     - 91 mA
 
 The specification's limit is 2% per rail, and in a hierarchy the drops of the
 levels add. For the block to stay within it, the chip must join every one of
 the 33 M9 pin shapes of each rail, and its own drop from the supply to those
 shapes, at any point along them, must stay within 0.60% (3.8 mV) on VDD and
-0.56% (3.5 mV) on VSS at SS (r08, estimate).
+0.56% (3.5 mV) on VSS at SS (r08, estimate). These allowances rest on
+sign-off's count of the macros' power, the upper bound above.
 
 Feeding the straps only under bumps does not reach that. Our own analysis
 (flow/ir.tcl) feeds each rail from 16 um bumps at a 50 um pitch, on sites of
@@ -735,14 +763,51 @@ it. The power is the workload's from the sign-off power table, with the
 macros' stated power on top, 134.3 mW in all. VDD then drops 5.04% (31.76 mV)
 at ``u_checkpoint.g_macro[2]`` and VSS 8.16% (51.42 mV) at
 ``u_checkpoint.g_macro[1]``, at (4.12, 43.25) and (4.12, 25.68) um on the
-west edge (r08, estimate). The current runs along the M9 straps from each
-bump, and the six checkpoint macros at the west edge draw the most, about
-37 mW. That is why VSS, whose first bump column is 50 um from that edge,
-reads more than VDD. A checkerboard of twice the bumps, on 25 by 25 um sites,
-was run on the database of r06 only and still read 4.84% on VDD and 5.87% on
-VSS (r06, estimate). For the block to stay within 2%, the chip must
-therefore feed every M9 pin along its length, with a redistribution layer
-over the block.
+west edge (r08, estimate). The M9 straps run north to south, so the current
+reaches the west edge from the first bump column across the M8 straps, and
+the six checkpoint macros there draw 37 mW in this count. That is why VSS,
+whose first bump column is 50 um from that edge, reads more than VDD. A
+checkerboard of twice the bumps, on 25 by 25 um sites, was run on the
+database of r06 and still read 4.84% on VDD and 5.87% on VSS (r06,
+estimate).
+
+With each macro at the specification's figure alone (57.5 mW, ``make
+own-ir-spec-macros``), the same bumps still give 3.28% (20.66 mV) on VDD and
+4.95% (31.21 mV) on VSS (r08, estimate).
+
+.. list-table:: Drop fed from bumps alone (r08 database, estimate)
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Bumps
+     - Power
+     - VDD
+     - VSS
+   * - Columns, 25 by 50 um sites
+     - 134.3 mW
+     - 5.04%, checkpoint macro 2
+     - 8.16%, checkpoint macro 1
+   * - Columns, 25 by 50 um sites
+     - 57.5 mW
+     - 3.28%, queue channel at (132.1, 33.8) um
+     - 4.95%, checkpoint macro 1
+   * - Checkerboard, 25 by 25 um sites
+     - 57.5 mW
+     - 2.78%, checkpoint macro 2
+     - 3.43%, checkpoint macro 1
+
+On VSS the feed limits the drop. The first VSS bump column stands 50 um from
+the west edge, and the drop climbs along the M8 straps from about 6 mV under
+it to 22 to 27 mV in the cells 10 to 20 um from the edge and 29 to 31 mV at
+the checkpoint macros and the macro clock buffers beside them. On VDD the worst
+point is the west end of a cell row in the channel east of the first queue
+bank, where two BUFx16f macro clock buffers sit. That row's M1 and M2 rails
+first reach M5 about 5 um east of the end, because the M5 strap that would
+lie nearer falls inside the macro's halo. Cells under that M5 strap read 9.9
+to 14.7 mV, and the row end adds up to 6 mV more. With twice the bumps the
+row end still reads 15.4 mV, so that point is bound by the rails rather than
+by the feed. For the block to stay within 2%, the chip must therefore feed
+every M9 pin along its length, with a redistribution layer over the block.
 
 Reset
 -----
@@ -871,8 +936,17 @@ vector_rename, Register ring.
      - 4 ns output budget on ``ring_clk``, 10 fF
 
 Both the input and the output of the node are registered, so a packet passes
-through it in two ring cycles. The ``hops`` field has four bits, so a request
-reaches at most the sixteenth node after the point where it enters the ring.
+through it in two ring cycles. In release 1.0 the hop count has four bits,
+so a request reaches at most the sixteenth node after the point where it
+enters the ring. Release 1.1 has an 8-bit count in bits 31:28 and 24:21, so
+hops 255 reaches the 256th node, and its address has five bits.
+
+Every node on the ring has to take the 8-bit format of release 1.1: a release
+1.0 node would take a request with a count of 16 or more whose low four bits
+are zero. The ring master must never send an address above 31. Release 1.0
+refused such a request, while release 1.1 reads bits 24:21 as part of the
+count and delivers it further down the ring, where it can write another
+core's ``MODE``. Packets with bits 24:21 zero behave as in release 1.0.
 The ``MODE`` crossing into the core domain assumes that ``ring_clk`` is at
 least four times slower than ``core_clk``, which holds in ``func``. Crossings
 between the two domains are bounded by 1,000 ps.

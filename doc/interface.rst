@@ -665,36 +665,64 @@ The ring carries one packet a cycle on ``ring_clk``. Both the input and the
 output of the node are registered, so a packet passes through it in two ring
 cycles.
 
+Release 1.1 widens the hop count from four bits to eight, so that a request
+can reach past the sixteenth node on a ring of 64 cores or more. The high
+four bits of the count take the top of release 1.0's address field.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 12 22 22 44
 
    * - Bits
-     - Field
+     - Release 1.0
+     - Release 1.1
      - Meaning
    * - 31:28
      - ``hops``
-     - nodes to pass before the target; a node with hops 0 takes the request
+     - ``hops[3:0]``
+     - nodes to pass before the target
    * - 27
+     - ``response``
      - ``response``
      - the packet is a response
    * - 26
      - ``error``
+     - ``error``
      - the request was refused
    * - 25
      - ``write``
+     - ``write``
      - the request writes
-   * - 24:16
+   * - 24:21
+     - ``address[8:5]``
+     - ``hops[7:4]``
+     -
+   * - 20:16
+     - ``address[4:0]``
      - ``address``
-     - register address, zero-extended
+     - register address
    * - 15:0
+     - ``data``
      - ``data``
      - write data, or read data in a response
 
-A request with hops above 0 is forwarded with hops reduced by one. A request
-with hops 0 is answered: the node sends the packet on with ``response`` set,
-hops 0, and the read data (the write data for a write). Responses and
-requests for other nodes pass unchanged except for hops.
+A node takes a request when its whole hop count is zero: ``hops`` in release
+1.0, all eight bits of ``hops[7:0]`` in release 1.1. Any other request is
+forwarded with the count reduced by one. In release 1.1 the count is one 8-bit
+number split over the two fields, so hops 16 (bits 31:28 zero, bits 24:21 one)
+leaves the node as hops 15 (bits 31:28 all ones, bits 24:21 zero). Hops 15
+reaches the sixteenth node downstream, and hops 255 the 256th. An answer has
+``response`` set, every hop bit clear, and the read data (the write data for a
+write). Responses and requests for other nodes pass unchanged except for the
+count.
+
+A packet whose bits 24:21 are zero means the same in both releases, and gets
+the same response. Release 1.0 refused a request to an address of 32 or
+above. Release 1.1 reads the same bits as a longer hop count, so on a ring of
+more than 16 nodes such a request is delivered 16 times ``address[8:5]``
+nodes further on, as an access to ``address[4:0]``, and can write another
+core's ``MODE``. A ring master must therefore never send an address above 31.
+Every node on a ring must take the same format.
 
 .. list-table::
    :header-rows: 1
@@ -729,10 +757,10 @@ requests for other nodes pass unchanged except for hops.
      - ``STATUS``
      - read
      - bit 0 core domain in reset
-   * - other
+   * - 6 to 31
      - none
      - none
-     - answered with ``error`` set
+     - answered with ``error`` set (release 1.0 also refused 32 to 511)
 
 A write to ``ID``, ``STATUS`` or a count register gets a normal response that
 echoes the write data, and changes nothing. Every error response carries

@@ -332,6 +332,25 @@ mode word once at the end of either reset, so the two copies agree a few
 ring cycles later whatever the toggle's parity was. Crossings are bounded by
 ``set_max_delay`` of at most 1.0 ns.
 
+Ring reach in release 1.1
+-------------------------
+
+Release 1.1 widens the ring's hop count to 8 bits, so that a request can
+reach the 256th node downstream on a ring of 64 cores or more. The count is
+split over bits 31:28 (low) and 24:21 (high), and the address keeps bits
+20:16. The change is combinational and lies in ``config_ring`` alone: the
+node's packet registers already hold all 32 bits, so no register is added, the
+scan chains and crossings are as before, and only the D logic of the output
+packet register differs. The ``MODE`` write decode (all hop bits zero,
+address 1) is the same set of packets in both releases, so the logic behind
+``mode``, the toggle and the held word is release 1.0's.
+
+A packet whose bits 24:21 are zero means what it meant in release 1.0. A
+request to an address above 31, which release 1.0 refused, is now a longer
+hop count, so ring masters must never send one (Interface of vector_rename,
+Register ring). The change is made as an ECO on release 1.0's signed-off
+layout, with the patch and its scripts in eco/ring_reach/.
+
 Clocks and test
 ---------------
 
@@ -418,6 +437,39 @@ bump. Our own analysis (flow/ir.tcl, ``make own-ir-bumps``) gives that figure
 on the final database with the workload's power, for 16 um bumps on a 50 um
 pitch a rail. The run records give its figures, and the integration notes
 (Integration notes for vector_rename, Power) give what the chip must provide.
+
+The static drop target is stated with 1.2 mW for each 32x46 macro and 2.0 mW
+for each 64x64 macro, 29.6 mW for all 22. The kit's Liberty for both macros
+also holds an energy of 1.345 pJ for each edge on each of the two clock pins,
+which at 900 MHz comes to 4.8 mW for a macro whose clocks never stop, and
+sign-off adds the specification's figure on top of that Liberty power. Its
+134.3 mW on the workload therefore counts both for every macro and is an
+upper bound. With each macro at the specification's figure alone, the block
+draws 57.5 mW.
+
+.. list-table:: Power on the workload at SS (r08, estimate)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macro power taken
+     - Standard cells
+     - Macros
+     - Block
+     - Current at 0.63 V
+   * - Liberty and the specification's figure (sign-off)
+     - 27.9 mW
+     - 106.4 mW
+     - 134.3 mW
+     - 213 mA
+   * - The specification's figure alone
+     - 27.9 mW
+     - 29.6 mW
+     - 57.5 mW
+     - 91 mA
+
+``make own-ir-spec-macros`` runs the bump-fed analysis at the second of these.
+Fed from the same bumps, the block then drops 3.28% on VDD and 4.95% on VSS,
+so the 2% target still needs every M9 pin fed along its length.
 
 Sizes and margins
 -----------------

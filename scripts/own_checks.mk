@@ -114,3 +114,48 @@ own-ir-bumps:
 	  || { tail -5 $(OWN_BUILD_DIR)/ir_bumps.log; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "ir_bumps: done"; else echo "ir_bumps: FAIL"; fi; \
 	exit $$status
+
+# The same bump-fed drop with every macro at the specification's power alone,
+# without the clock energy of the macros' Liberty that the command's table holds.
+# flow/ir.tcl adds the specification's power to each macro, so it reads a table
+# whose macro rows are zero, and its total must equal the generator's.
+OWN_LIMITS ?= signoff/vector_rename.limits.toml
+OWN_IR_SPEC_DIR = $(OWN_BUILD_DIR)/spec_macros
+
+.PHONY: own-ir-spec-macros own-ir-spec-macros-bad
+own-ir-spec-macros:
+	@mkdir -p $(OWN_IR_SPEC_DIR)
+	@test -f $(OWN_IR_POWER) || { echo "ir_spec_macros: FAIL (no power table $(OWN_IR_POWER))"; exit 1; }
+	@python3 scripts/macro_power_table.py $(OWN_LIMITS) $(OWN_IR_POWER) $(OWN_IR_SPEC_DIR) \
+	  || { echo "ir_spec_macros: FAIL"; exit 1; }
+	@IR_DB=$(OWN_FINAL_DB) IR_POWER=$(OWN_IR_SPEC_DIR)/ir_instances.tsv IR_REPORT=ir_spec_macros IR_BUMPS=$(OWN_IR_BUMPS) \
+	  IR_SITE_X_UM=$(OWN_IR_SITE_X_UM) IR_SITE_Y_UM=$(OWN_IR_SITE_Y_UM) BUILD_DIR=$(OWN_BUILD_DIR) REPORT_DIR=$(OWN_BUILD_DIR) \
+	  $(OWN_OPENROAD) flow/ir.tcl > $(OWN_BUILD_DIR)/ir_spec_macros.log 2>&1; \
+	status=$$?; \
+	grep -q "^VSS: .*worst drop" $(OWN_BUILD_DIR)/ir_spec_macros.txt 2>/dev/null && cat $(OWN_BUILD_DIR)/ir_spec_macros.txt \
+	  || { tail -5 $(OWN_BUILD_DIR)/ir_spec_macros.log; status=1; }; \
+	expected=$$(cat $(OWN_IR_SPEC_DIR)/block_mw.txt); \
+	grep -q "^power: $$expected mW over" $(OWN_BUILD_DIR)/ir_spec_macros.txt 2>/dev/null \
+	  || { echo "flow/ir.tcl did not take the block at $$expected mW"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "ir_spec_macros: done"; else echo "ir_spec_macros: FAIL"; fi; \
+	exit $$status
+
+# The generator on a table without macros and on one with a macro that has no
+# figure
+own-ir-spec-macros-bad:
+	@mkdir -p $(OWN_CASES_DIR)
+	@for case in no_macro unknown_macro; do \
+	  python3 scripts/macro_power_table.py $(OWN_LIMITS) tests/cases/macro_power_table_$$case.tsv $(OWN_CASES_DIR) \
+	    > $(OWN_CASES_DIR)/macro_power_table_$$case.log 2>&1; \
+	  status=$$?; \
+	  cat $(OWN_CASES_DIR)/macro_power_table_$$case.log; \
+	  case $$case in \
+	    no_macro) reason="no macro row in" ;; \
+	    unknown_macro) reason="no figure under .* for fakeram7_64x256" ;; \
+	  esac; \
+	  if [ $$status -ne 0 ] && grep -q "^macro_power_table: FAIL ($$reason" $(OWN_CASES_DIR)/macro_power_table_$$case.log; \
+	  then echo "macro_power_table fails on tests/cases/macro_power_table_$$case.tsv: as intended"; \
+	  else echo "macro_power_table did not fail on tests/cases/macro_power_table_$$case.tsv as it should"; exit 1; fi; \
+	done
+
+own-checks-bad: own-ir-spec-macros-bad
