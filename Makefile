@@ -143,7 +143,7 @@ ci-early: $(BUILD_DIR)/5_1_global_place.odb
 # The flow checks and the floorplan check, each on a database with planted faults
 ci-faults: ci-flow-bad check-floorplan-bad
 
-ci: ci-function ci-negative ci-flow ci-early ci-faults own-reset-sim
+ci: ci-function ci-negative ci-flow ci-early ci-faults own-reset-sim ring-reach-function ring-reach-bad
 
 # The whole run: every stage to GDS, the ECO and the hand-off views, then the
 # command and our own scripts side by side, and last the drop from the bumps

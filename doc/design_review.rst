@@ -510,6 +510,82 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        target lies more than 16 nodes downstream, or split the ring.
      - The integration notes (Register ring).
 
+Review of the ring reach ECO
+----------------------------
+
+Release 1.1 widens the ring's hop count as an ECO on release 1.0's routed
+database (specification, Ring reach in release 1.1). Its plan was reviewed by
+a reviewer who had no part in it, given the requirements, the plan and the
+released design. Rows R41 to R45 are what that review found, with the
+review's own ids E1 to E5. Run r09 is the ECO's whole sign-off run
+(runs/r09_ring_reach.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R41 (E1)
+     - serious, fixed
+     - The ECO routes only the changed nets on release 1.0's routed
+       database. A detailed route there stops with DRT-1231 on a net that
+       the change did not touch, and the fallbacks (moving neighbours, a
+       route of the whole block) break a goal on ``nets_rerouted`` and move
+       setup. We saw it too: with the changed nets' guides alone, the router
+       still swept the whole die, ripped up nets far from the change and
+       stopped after 36 minutes on ``u_cracker.buffer[1174]_reg/SI``.
+     - The route holds every other net: its wire is detached and its shapes
+       stand in as fixed special wiring, so the router routes the 270
+       changed nets alone and cannot move the rest. A held net that ends in
+       a violation with them is released for the next attempt. No route of
+       the whole block is run. The goal on ``nets_rerouted`` is the 270 nets
+       with as many again allowed.
+     - The ECO stage's log (eco/ring_reach/route.sh) and run r09 (frozen,
+       goals, slack, routing).
+   * - R42 (E2)
+     - serious, fixed
+     - A release 1.0 ring master writes data 1 to address 33 at hops 0.
+       Release 1.0 refused it, but in release 1.1 bits 24:21 are
+       ``hops[7:4]``, so the request travels 16 nodes and writes that
+       node's ``MODE``, which stops its core, and the response looks like a
+       good write. A 1.0 master does not work unchanged on a ring of more
+       than 16 nodes.
+     - The claim is dropped. Packets with bits 24:21 zero keep their
+       meaning, and ring masters must never send an address above 31
+       (interface, Register ring, and integration notes, Register ring).
+     - ``+test=ring_hops`` forwards requests with bits 24:21 non-zero, and
+       ``+test=ring_replay`` replays release 1.0's recorded requests and
+       responses with those bits zero.
+   * - R43 (E3)
+     - minor, fixed
+     - Copying the cones behind the ``MODE`` write would rewire
+       ``mode_toggle`` and ``mode_held``, which are crossing sources, and
+       inflate the goals, although "all eight hop bits zero and address 1"
+       is the same set of packets as release 1.0's decode.
+     - Only the output packet register's D logic is copied: 188 cells on 63
+       register outputs (eco/ring_reach/cone.py).
+     - The ``[frozen]`` and crossings checks of run r09.
+   * - R44 (E4)
+     - minor, fixed
+     - The plan said that 8 bits reach 255 nodes. Hops 15 reaches the 16th
+       node downstream, so hops 255 reaches the 256th.
+     - The interface (Register ring) states it.
+     - ``+test=ring_hops`` runs every count up to 255.
+   * - R45 (E5)
+     - minor, fixed
+     - The removed cells of the old cone carried release 1.0's repair, the
+       copied cone comes straight from synthesis, and the plan timed nothing
+       before sign-off.
+     - After its route the ECO times both modes at both corners on its own
+       extraction (eco/ring_reach/finish.tcl and timing.tcl), and stops if a
+       ring path misses hold or setup or any pin breaks a slew, capacitance
+       or fanout limit. None did, so nothing was repaired or swapped.
+     - The ECO stage's timing report and run r09 (slack, electrical).
+
 Bench runs
 ----------
 
@@ -542,6 +618,20 @@ The runs above are these, named as the bench's ``+test`` argument.
    * - ``reset_ring``
      - ring reset alone in mid-traffic and an access in the first cycle after
        it
+   * - ``ring_hops``
+     - release 1.1 only, in the run of ``reset_ring``: every hop count from 1
+       to 255 forwarded with the count less one, every address from 0 to 31
+       read and written at hops 0 with all hop bits clear in the answer and
+       addresses 6 to 31 refused, and release 1.0 requests to addresses of
+       32 and above forwarded with ``MODE`` unchanged
+   * - ``ring_replay``
+     - release 1.1 only, in the same run: 628 ring packets with bits 24:21
+       zero, each answered as release 1.0 answered it (recorded from release
+       1.0's RTL by tests/cases/ring_replay.py)
+   * - ``ring_reset_hops``
+     - release 1.1 only, in the same run: a ring reset alone, twice, with
+       multi-hop packets in flight and the core busy, then forwarding and a
+       ``MODE`` write after it
    * - ``latency``
      - dispatch to first micro-op, redirect to renaming resumed and vl result
        latency

@@ -10,8 +10,8 @@ RR_PATCHES := $(sort $(wildcard eco/ring_reach/*.patch))
 RR_RTL_FILES := $(patsubst rtl/%,$(RR_SRC)/rtl/%,$(RTL_FILES))
 RR_START_DB := $(BUILD_DIR)/9_eco_vt.odb
 RR_START_SPEF := $(BUILD_DIR)/9_eco_vt.spef
-RR_ROUTE_ATTEMPTS := 3
 RR_CONFIG := signoff/vector_rename_ring_reach.toml
+RR_ROUTE_ATTEMPTS := 4
 
 .PHONY: ring-reach-src ring-reach-synth eco-ring-reach signoff-ring-reach ring-reach-function
 
@@ -39,7 +39,7 @@ $(RR_SRC)/.patched: $(RR_STAMPS)/src.sha
 	done
 	@touch $@
 
-$(RR_SRC)/rtl/%.v $(RR_SRC)/tb/% $(RR_SRC)/model/%: $(RR_SRC)/.patched ;
+$(RR_RTL_FILES): $(RR_SRC)/.patched ;
 
 # Synthesis of the patched RTL, by release 1.0's script and settings
 $(eval $(call rr_stamp,synth,$(RR_RTL_FILES) flow/synth.tcl,DESIGN SYNTH_LIB_FILES MACRO_LIB_FILES FLOP_LIB_FILE CLOCK_PERIOD_PS DONT_USE_CELLS TIE_HIGH TIE_LOW PORT_BUFFER RR_RTL_FILES))
@@ -62,32 +62,31 @@ $(RR_FLOW)/cone.tcl: $(RR_STAMPS)/cone.sha | $(RR_FLOW)/reports
 # ECO stages on release 1.0's routed database
 RR_ENV := RR_DIR=$(RR_FLOW) RR_START_DB=$(RR_START_DB) RR_START_SPEF=$(RR_START_SPEF) RR_CONE=$(RR_FLOW)/cone.tcl
 $(eval $(call rr_stamp,eco,$(RR_START_DB) $(RR_START_SPEF) $(RR_FLOW)/cone.tcl eco/ring_reach/eco.tcl constraints/flow.sdc $(BACKEND_TCL) flow/extract.tcl,$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS))
-$(eval $(call rr_stamp,eco_route,$(RR_FLOW)/10_1_ring_reach.odb $(RR_FLOW)/10_1_ring_reach.guide eco/ring_reach/route.tcl $(BACKEND_TCL),$(CORNER_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION RR_ROUTE_ATTEMPTS))
-$(eval $(call rr_stamp,eco_finish,$(RR_FLOW)/10_2_ring_reach.odb eco/ring_reach/finish.tcl constraints/flow.sdc constraints/func.sdc constraints/shift.sdc $(BACKEND_TCL) flow/extract.tcl,$(CORNER_SETTINGS) FILL_CELLS RCX_RULES HOLD_BUFFER_CELLS))
+$(eval $(call rr_stamp,eco_route,$(RR_FLOW)/10_1_ring_reach.odb $(RR_FLOW)/10_1_ring_reach.guide eco/ring_reach/route.py eco/ring_reach/route.sh eco/ring_reach/restore.py $(RR_FLOW)/eco_nets.txt,SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION RR_ROUTE_ATTEMPTS))
+$(eval $(call rr_stamp,eco_finish,$(RR_FLOW)/10_2_ring_reach.odb eco/ring_reach/finish.tcl eco/ring_reach/timing.tcl eco/ring_reach/rerouted.py $(RR_START_DB:.odb=.def) constraints/flow.sdc constraints/func.sdc constraints/shift.sdc $(BACKEND_TCL) flow/extract.tcl,$(CORNER_SETTINGS) FILL_CELLS RCX_RULES HOLD_BUFFER_CELLS))
 $(eval $(call rr_stamp,eco_gds,$(RR_FLOW)/10_ring_reach.def flow/gds.py,KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF CELL_LEF_FILES))
 
-$(RR_FLOW)/10_1_ring_reach.odb $(RR_FLOW)/10_1_ring_reach.guide &: $(RR_STAMPS)/eco.sha | $(RR_FLOW)/logs
+$(RR_FLOW)/10_1_ring_reach.odb $(RR_FLOW)/10_1_ring_reach.guide $(RR_FLOW)/eco_nets.txt &: $(RR_STAMPS)/eco.sha | $(RR_FLOW)/logs
 	$(RR_ENV) $(OPENROAD) eco/ring_reach/eco.tcl > $(RR_FLOW)/logs/10_1_eco.log 2>&1 || { tail -20 $(RR_FLOW)/logs/10_1_eco.log; exit 1; }
 
-# The detailed route of the changed nets. A pin without an access point
-# (DRT-1231) stops the router on a net that the ECO did not touch; that net's
-# wires are removed as well and the route starts again, up to the set number
-# of attempts.
-$(RR_FLOW)/10_2_ring_reach.odb: $(RR_STAMPS)/eco_route.sha | $(RR_FLOW)/logs
-	@rm -f $(RR_FLOW)/route_extra_nets.txt; touch $(RR_FLOW)/route_extra_nets.txt
-	@for attempt in $$(seq 1 $(RR_ROUTE_ATTEMPTS)); do \
-	  log=$(RR_FLOW)/logs/10_2_route_$$attempt.log; \
-	  echo "detailed route, attempt $$attempt, $$(wc -l < $(RR_FLOW)/route_extra_nets.txt) more nets cleared"; \
-	  if $(RR_ENV) RR_EXTRA_NETS=$(RR_FLOW)/route_extra_nets.txt $(OPENROAD) eco/ring_reach/route.tcl > $$log 2>&1; then \
-	    cp $$log $(RR_FLOW)/logs/10_2_route.log; exit 0; fi; \
-	  nets=$$(grep -E 'DRT-1231' $$log | sed -nE 's/.*[Nn]et ([^ ]+).*/\1/p' | sort -u); \
-	  if [ -z "$$nets" ]; then tail -20 $$log; exit 1; fi; \
-	  echo "$$nets" >> $(RR_FLOW)/route_extra_nets.txt; \
-	  echo "DRT-1231 on: $$nets"; \
-	done; echo "detailed route failed $(RR_ROUTE_ATTEMPTS) times"; exit 1
+# The detailed route of the changed nets, with every other net held
+$(RR_FLOW)/10_2_ring_reach.odb: $(RR_STAMPS)/eco_route.sha | $(RR_FLOW)/logs $(RR_FLOW)/reports
+	$(RR_ENV) RR_ROUTE_ATTEMPTS=$(RR_ROUTE_ATTEMPTS) eco/ring_reach/route.sh
 
 $(RR_FLOW)/10_ring_reach.odb $(RR_FLOW)/10_ring_reach.def $(RR_FLOW)/10_ring_reach.v $(RR_FLOW)/10_ring_reach.spef &: $(RR_STAMPS)/eco_finish.sha | $(RR_FLOW)/logs
 	$(RR_ENV) $(OPENROAD) eco/ring_reach/finish.tcl > $(RR_FLOW)/logs/10_3_finish.log 2>&1 || { tail -30 $(RR_FLOW)/logs/10_3_finish.log; exit 1; }
+	@for mode in func shift; do for corner in SS FF; do \
+	  $(RR_ENV) RR_MODE=$$mode LIBRARY_CORNER=$$corner $(OPENROAD) eco/ring_reach/timing.tcl \
+	    > $(RR_FLOW)/logs/10_3_timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do for corner in SS FF; do \
+	  test -s $(RR_FLOW)/reports/timing_$${mode}_$$corner.txt || { tail -5 $(RR_FLOW)/logs/10_3_timing_$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+	python3 eco/ring_reach/rerouted.py $(RR_START_DB:.odb=.def) $(RR_FLOW)/10_ring_reach.def $(RR_FLOW)/reports/eco_rerouted.txt > /dev/null
+	@{ sed -n '/^start /p;/^added /p;/registers. D pins/p;/^removed [0-9]/p;/^new cells placed/p;/nets to route/p' $(RR_FLOW)/reports/eco_netlist.txt; \
+	  grep -h "released\|violations$$" $(RR_FLOW)/logs/10_2_route.log; \
+	  cat $(RR_FLOW)/reports/eco_finish.txt $(RR_FLOW)/reports/timing_*.txt; \
+	  head -2 $(RR_FLOW)/reports/eco_rerouted.txt; } > $(RR_FLOW)/reports/eco.txt
 	@cat $(RR_FLOW)/reports/eco.txt
 
 $(RR_FLOW)/10_ring_reach.gds: $(RR_STAMPS)/eco_gds.sha | $(RR_FLOW)/logs
@@ -100,7 +99,7 @@ $(eval $(call rr_stamp,views,$(RR_FLOW)/10_ring_reach.odb $(RR_FLOW)/10_ring_rea
 
 $(RR_VIEWS)/views/$(DESIGN).lef: $(RR_STAMPS)/views.sha | $(RR_FLOW)/logs
 	@mkdir -p $(RR_VIEWS)/views
-	@for kind in odb spef gds v; do ln -sfn ../flow/10_ring_reach.$$kind $(RR_VIEWS)/9_eco_vt.$$kind; done
+	@for kind in odb spef gds v; do ln -f $(RR_FLOW)/10_ring_reach.$$kind $(RR_VIEWS)/9_eco_vt.$$kind; done
 	for corner in SS FF TT; do \
 	  BUILD_DIR=$(RR_VIEWS) REPORT_DIR=$(RR_VIEWS) LIBRARY_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(RR_FLOW)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(RR_FLOW)/logs/views_$$corner.log; exit 1; }; \
@@ -109,6 +108,17 @@ $(RR_VIEWS)/views/$(DESIGN).lef: $(RR_STAMPS)/views.sha | $(RR_FLOW)/logs
 	  || { tail -20 $(RR_FLOW)/logs/views_shift.log; exit 1; }
 
 eco-ring-reach: $(RR_FLOW)/10_ring_reach.gds $(RR_VIEWS)/views/$(DESIGN).lef ring-reach-src
+
+# Layout picture of the ECO database. The title takes two lines, since one
+# line of it is wider than the notch where it stands.
+RR_PICTURE_TITLE := $(DESIGN), release 1.1$(if $(PICTURE_RUN),$(comma) run $(PICTURE_RUN))
+RR_PICTURE_SUBTITLE := routed after the ring reach ECO
+
+.PHONY: ring-reach-picture
+ring-reach-picture: $(RR_FLOW)/10_ring_reach.gds flow/layout_picture.py | $(RR_FLOW)/logs
+	klayout -zz -r flow/layout_picture.py -rd gds_file=$(RR_FLOW)/10_ring_reach.gds -rd picture_file=$(RR_FLOW)/reports/layout.png \
+	  -rd title="$$(printf '%s\n%s' '$(RR_PICTURE_TITLE)' '$(RR_PICTURE_SUBTITLE)')" > $(RR_FLOW)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(RR_FLOW)/logs/layout_picture.log; exit 1; }
 
 # Function checks of the patched copy, for CI
 ring-reach-function: ring-reach-src
@@ -128,3 +138,19 @@ signoff-ring-reach: eco-ring-reach
 	cat build/own_ring_reach/own_checks.log; \
 	$(MAKE) --no-print-directory own-ir-bumps $(RR_OWN) OWN_IR_POWER=build/signoff/vector_rename_ring_reach/power/instances.tsv || status=1; \
 	exit $$status
+
+# The ECO's own tools on inputs made to stop them: a cone that reads a
+# constant, and a DEF without nets
+.PHONY: ring-reach-bad
+ring-reach-bad:
+	@mkdir -p $(RR_DIR)/cases
+	@if python3 eco/ring_reach/cone.py tests/cases/ring_reach_cone_constant.v '$(RR_CONE_REGISTERS)' $(RR_DIR)/cases/cone.tcl \
+	    $(RR_DIR)/cases/cone.txt $(RR_LEF_FILES) > $(RR_DIR)/cases/cone.log 2>&1; then \
+	  echo "cone.py took a cone with a constant"; exit 1; fi
+	@grep -q "constant nets" $(RR_DIR)/cases/cone.log || { cat $(RR_DIR)/cases/cone.log; exit 1; }
+	@echo "cone.py stops on tests/cases/ring_reach_cone_constant.v: as intended"
+	@if python3 eco/ring_reach/rerouted.py tests/cases/ring_reach_no_nets.def tests/cases/ring_reach_no_nets.def \
+	    $(RR_DIR)/cases/rerouted.txt > $(RR_DIR)/cases/rerouted.log 2>&1; then \
+	  echo "rerouted.py read a DEF without nets"; exit 1; fi
+	@grep -q "no complete NETS section" $(RR_DIR)/cases/rerouted.log || { cat $(RR_DIR)/cases/rerouted.log; exit 1; }
+	@echo "rerouted.py stops on tests/cases/ring_reach_no_nets.def: as intended"
