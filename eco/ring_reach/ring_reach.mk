@@ -137,6 +137,7 @@ signoff-ring-reach: eco-ring-reach
 	wait $$own || status=1; \
 	cat build/own_ring_reach/own_checks.log; \
 	$(MAKE) --no-print-directory own-ir-bumps $(RR_OWN) OWN_IR_POWER=build/signoff/vector_rename_ring_reach/power/instances.tsv || status=1; \
+	$(MAKE) --no-print-directory own-ir-spec-macros $(RR_OWN) OWN_IR_POWER=build/signoff/vector_rename_ring_reach/power/instances.tsv || status=1; \
 	exit $$status
 
 # The ECO's own tools on inputs made to stop them: a cone that reads a
