@@ -38,14 +38,25 @@ foreach corner [sta::scenes] {
   read_spef -corner $corner $rr_dir/10_ring_reach.spef
 }
 
-# Ring paths: those into the output packet register, whose D logic is new
+# Ring paths: those into the output packet register, whose D logic is new,
+# and those out of the cone's leaf registers, whose outputs drive more pins
+source $::env(RR_CONE)
 set ring_ends [get_pins -hierarchical u_ring.out_packet*_reg/D]
+set leaf_outputs {}
+foreach {cone_net register pin} $cone_leaves {
+  set leaf_outputs [concat $leaf_outputs [get_pins "[string map {[ \\[ ] \\]} $register]/$pin"]]
+}
+if {[llength $leaf_outputs] != [llength $cone_leaves] / 3 || [llength $ring_ends] != 32} {
+  error "found [llength $leaf_outputs] leaf outputs and [llength $ring_ends] output packet D pins"
+}
 set lines {}
 foreach name [sta::scenes] {
-  lappend lines [format "routed %s: setup WNS %.1f ps, hold WNS %.1f ps; ring paths setup %.1f ps, hold %.1f ps" $name \
+  lappend lines [format "routed %s: setup WNS %.1f ps, hold WNS %.1f ps; into the output packet register setup %.1f ps, hold %.1f ps; from the leaf registers setup %.1f ps, hold %.1f ps" $name \
     [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name] \
     [get_property [lindex [find_timing_paths -to $ring_ends -path_delay max -scene $name] 0] slack] \
-    [get_property [lindex [find_timing_paths -to $ring_ends -path_delay min -scene $name] 0] slack]]
+    [get_property [lindex [find_timing_paths -to $ring_ends -path_delay min -scene $name] 0] slack] \
+    [get_property [lindex [find_timing_paths -from $leaf_outputs -path_delay max -scene $name] 0] slack] \
+    [get_property [lindex [find_timing_paths -from $leaf_outputs -path_delay min -scene $name] 0] slack]]
 }
 
 # Electrical checks, on the whole block: the leaf registers' outputs drive
@@ -62,7 +73,8 @@ close $file
 
 # Hold and slew on the ring paths need a repair with placement and routing,
 # which this stage does not do: it stops and says what failed
-set hold_misses [find_timing_paths -to $ring_ends -path_delay min -slack_max 0 -group_path_count 100]
+set hold_misses [concat [find_timing_paths -to $ring_ends -path_delay min -slack_max 0 -group_path_count 100] \
+  [find_timing_paths -from $leaf_outputs -path_delay min -slack_max 0 -group_path_count 100]]
 if {[llength $hold_misses] > 0 || [llength $electrical] > 0} {
   puts [join $lines "\n"]
   error "ring paths need repair: [llength $hold_misses] hold misses, electrical violations on $electrical"
@@ -70,7 +82,8 @@ if {[llength $hold_misses] > 0 || [llength $electrical] > 0} {
 
 # Setup on the ring paths has nanoseconds to spare at 10 ns. A miss there
 # would need a Vt swap, which this stage leaves to a stage of its own.
-set setup_misses [find_timing_paths -to $ring_ends -path_delay max -slack_max 0 -group_path_count 100]
+set setup_misses [concat [find_timing_paths -to $ring_ends -path_delay max -slack_max 0 -group_path_count 100] \
+  [find_timing_paths -from $leaf_outputs -path_delay max -slack_max 0 -group_path_count 100]]
 if {[llength $setup_misses] > 0} {
   puts [join $lines "\n"]
   error "ring paths miss setup at [llength $setup_misses] endpoints"

@@ -11,7 +11,7 @@ RR_RTL_FILES := $(patsubst rtl/%,$(RR_SRC)/rtl/%,$(RTL_FILES))
 RR_START_DB := $(BUILD_DIR)/9_eco_vt.odb
 RR_START_SPEF := $(BUILD_DIR)/9_eco_vt.spef
 RR_CONFIG := signoff/vector_rename_ring_reach.toml
-RR_ROUTE_ATTEMPTS := 4
+RR_ROUTE_ATTEMPTS := 8
 
 .PHONY: ring-reach-src ring-reach-synth eco-ring-reach signoff-ring-reach ring-reach-function
 
@@ -62,7 +62,7 @@ $(RR_FLOW)/cone.tcl: $(RR_STAMPS)/cone.sha | $(RR_FLOW)/reports
 # ECO stages on release 1.0's routed database
 RR_ENV := RR_DIR=$(RR_FLOW) RR_START_DB=$(RR_START_DB) RR_START_SPEF=$(RR_START_SPEF) RR_CONE=$(RR_FLOW)/cone.tcl
 $(eval $(call rr_stamp,eco,$(RR_START_DB) $(RR_START_SPEF) $(RR_FLOW)/cone.tcl eco/ring_reach/eco.tcl constraints/flow.sdc $(BACKEND_TCL) flow/extract.tcl,$(CORNER_SETTINGS) DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS))
-$(eval $(call rr_stamp,eco_route,$(RR_FLOW)/10_1_ring_reach.odb $(RR_FLOW)/10_1_ring_reach.guide eco/ring_reach/route.py eco/ring_reach/route.sh eco/ring_reach/restore.py $(RR_FLOW)/eco_nets.txt,SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION RR_ROUTE_ATTEMPTS))
+$(eval $(call rr_stamp,eco_route,$(RR_FLOW)/10_1_ring_reach.odb $(RR_FLOW)/10_1_ring_reach.guide eco/ring_reach/route.py eco/ring_reach/route.sh eco/ring_reach/restore.py eco/ring_reach/check_route.tcl $(RR_FLOW)/eco_nets.txt,NUM_THREADS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_THREADS DETAILED_ROUTE_END_ITERATION RR_ROUTE_ATTEMPTS))
 $(eval $(call rr_stamp,eco_finish,$(RR_FLOW)/10_2_ring_reach.odb eco/ring_reach/finish.tcl eco/ring_reach/timing.tcl eco/ring_reach/rerouted.py $(RR_START_DB:.odb=.def) constraints/flow.sdc constraints/func.sdc constraints/shift.sdc $(BACKEND_TCL) flow/extract.tcl,$(CORNER_SETTINGS) FILL_CELLS RCX_RULES HOLD_BUFFER_CELLS))
 $(eval $(call rr_stamp,eco_gds,$(RR_FLOW)/10_ring_reach.def flow/gds.py,KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF CELL_LEF_FILES))
 
@@ -84,7 +84,7 @@ $(RR_FLOW)/10_ring_reach.odb $(RR_FLOW)/10_ring_reach.def $(RR_FLOW)/10_ring_rea
 	done; done; exit $$status
 	python3 eco/ring_reach/rerouted.py $(RR_START_DB:.odb=.def) $(RR_FLOW)/10_ring_reach.def $(RR_FLOW)/reports/eco_rerouted.txt > /dev/null
 	@{ sed -n '/^start /p;/^added /p;/registers. D pins/p;/^removed [0-9]/p;/^new cells placed/p;/nets to route/p' $(RR_FLOW)/reports/eco_netlist.txt; \
-	  grep -h "released\|violations$$" $(RR_FLOW)/logs/10_2_route.log; \
+	  grep -h "released\|violations\|not acted on" $(RR_FLOW)/logs/10_2_route.log; \
 	  cat $(RR_FLOW)/reports/eco_finish.txt $(RR_FLOW)/reports/timing_*.txt; \
 	  head -2 $(RR_FLOW)/reports/eco_rerouted.txt; } > $(RR_FLOW)/reports/eco.txt
 	@cat $(RR_FLOW)/reports/eco.txt

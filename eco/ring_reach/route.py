@@ -4,7 +4,9 @@
 # touch, anywhere on the die, and stops on their pins (DRT-1231). So every
 # other routed net is held: its wire is detached and its shapes stand in as
 # special wiring, which the router must avoid and cannot move. After the
-# route each held net gets its own wire back, unchanged.
+# route each held net gets its own wire back, unchanged. The router does not
+# check corner spacing against such wiring, so route.sh checks afterwards
+# and releases the held nets that a violation names.
 import os
 import sys
 
@@ -22,21 +24,19 @@ def read_list(path):
 
 tech = Tech()
 design = Design(tech)
-design.readDb(os.path.join(rr_dir, "10_1_ring_reach.odb"))
+design.readDb(os.environ.get("RR_ROUTE_START", os.path.join(rr_dir, "10_1_ring_reach.odb")))
 block = design.getBlock()
 
-# Nets to route: the ECO's, and any held net that a route before left in a
-# violation with them, which loses its wires here
+# Nets to route: the ECO's, and any net that an attempt before left in a
+# violation with them. Such a net keeps its wires, so that the router only
+# mends it where it must.
 route_nets = set(read_list(os.path.join(rr_dir, "eco_nets.txt")))
 extra = read_list(os.environ["RR_EXTRA_NETS"]) if os.path.exists(os.environ.get("RR_EXTRA_NETS", "")) else []
 for name in sorted(route_nets | set(extra)):
-    net = block.findNet(name)
-    if net is None:
+    if block.findNet(name) is None:
         sys.exit(f"route.py: net {name} to route is not in the database")
-    if name in extra and net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
 route_nets |= set(extra)
-print(f"{len(extra)} held nets released: {' '.join(extra)}")
+print(f"{len(extra)} nets released with their wires: {' '.join(extra)}")
 
 # Guides of the nets to route alone
 kept = 0

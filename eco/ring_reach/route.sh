@@ -1,34 +1,56 @@
 #!/bin/bash
-# Detailed route of the ECO's nets with every other net held. A violation
-# against a held net releases that net for the next attempt, up to a limit.
+# Detailed route of the ECO's nets with every other net held, then the
+# router's check with every net regular. A violation between the ECO's wiring
+# and a held net releases that net, with its wires, for the next attempt,
+# which starts from this attempt's wiring and mends it where it must.
 set -u
 rr_dir=$RR_DIR
-attempts=${RR_ROUTE_ATTEMPTS:-4}
+attempts=${RR_ROUTE_ATTEMPTS:-8}
 extra=$rr_dir/route_extra_nets.txt
 : > $extra
+start=$rr_dir/10_1_ring_reach.odb
 exec > >(tee $rr_dir/logs/10_2_route.log) 2>&1
 
 for attempt in $(seq 1 $attempts); do
   log=$rr_dir/logs/10_2_route_$attempt.log
+  rm -f $rr_dir/reports/eco_drc.rpt $rr_dir/reports/eco_check_drc.rpt
   echo "detailed route, attempt $attempt, $(wc -l < $extra) held nets released"
-  RR_EXTRA_NETS=$extra openroad -python -no_init -no_splash -exit -threads $ROUTE_THREADS eco/ring_reach/route.py > $log 2>&1
+  RR_EXTRA_NETS=$extra RR_ROUTE_START=$start openroad -python -no_init -no_splash -exit -threads $ROUTE_THREADS \
+    eco/ring_reach/route.py > $log 2>&1
   status=$?
   grep -q "^wrote the routed database" $log || { tail -20 $log; echo "route attempt $attempt failed (exit $status)"; exit 1; }
+  openroad -python -no_init -no_splash -exit eco/ring_reach/restore.py > $rr_dir/logs/10_2_restore_$attempt.log 2>&1 \
+    || { tail -20 $rr_dir/logs/10_2_restore_$attempt.log; exit 1; }
+  tail -2 $rr_dir/logs/10_2_restore_$attempt.log
+  start=$rr_dir/10_2_ring_reach.odb
   report=$rr_dir/reports/eco_drc.rpt
   [ -f $report ] || { echo "no router report $report"; exit 1; }
   violations=$(grep -c "^violation type:" $report)
   echo "attempt $attempt: $violations violations"
+  checked=no
   if [ "$violations" -eq 0 ]; then
-    openroad -python -no_init -no_splash -exit eco/ring_reach/restore.py > $rr_dir/logs/10_2_restore.log 2>&1 \
-      || { tail -20 $rr_dir/logs/10_2_restore.log; exit 1; }
-    tail -1 $rr_dir/logs/10_2_restore.log
-    exit 0
+    openroad -no_init -no_splash -exit eco/ring_reach/check_route.tcl > $rr_dir/logs/10_2_check_$attempt.log 2>&1 \
+      || { tail -20 $rr_dir/logs/10_2_check_$attempt.log; exit 1; }
+    report=$rr_dir/reports/eco_check_drc.rpt
+    [ -f $report ] || { echo "no check report $report"; exit 1; }
+    violations=$(grep -c "^violation type:" $report)
+    echo "attempt $attempt: $violations violations in the router's check with every net regular"
+    [ "$violations" -eq 0 ] && exit 0
+    checked=yes
   fi
   cp $report $rr_dir/reports/eco_drc_$attempt.rpt
-  # Held nets named in a violation
-  released=$(grep -o "net:[^ ]*" $report | sed 's/^net://' | sort -u | grep -vxF -f $rr_dir/eco_nets.txt | grep -vxF -f $extra)
+  # Violations between two nets count. One within a single net left as
+  # release 1.0 routed it is listed and left to sign-off's routing check.
+  pairs=$(awk '/^violation type:/ {type = $0} /srcs:/ {nets = ""; count = 0; for (i = 2; i <= NF; i++) if ($i ~ /^net:/) {nets = nets " " substr($i, 5); count++} if (count > 1) print nets}' $report)
+  singles=$(awk '/srcs:/ {count = 0; for (i = 2; i <= NF; i++) if ($i ~ /^net:/) {net = substr($i, 5); count++} if (count == 1) print net}' $report | sort -u)
+  [ -n "$singles" ] && echo "violations within one net, not acted on: $(echo $singles)"
+  if [ -z "$pairs" ]; then
+    [ "$checked" = yes ] && exit 0
+    echo "the router left violations within single nets"; exit 1
+  fi
+  released=$(echo $pairs | tr ' ' '\n' | sort -u | grep -vxF -f $rr_dir/eco_nets.txt | grep -vxF -f $extra)
   if [ -z "$released" ]; then
-    echo "violations among the ECO's own nets or their released neighbours:"
+    echo "violations between the ECO's own nets or the nets released before:"
     grep -A2 "^violation type:" $report | head -20
     exit 1
   fi
