@@ -12,10 +12,11 @@ leaves the north-east corner to the scalar dispatch block.
 
 ![Routed layout of vector_rename](doc/images/route.png)
 
-The picture is drawn by `make picture` from the routed GDS of run r07,
-after the ECO, without the supply mesh: the L, the 22 macros (queue `q`,
-checkpoint `c`, rename log `l`) and the signal layers. Release run r08 built
-the same GDS again (identical by KLayout's comparison).
+The picture is drawn by `make ring-reach-picture PICTURE_RUN=r09` from the
+routed GDS of release 1.1's ECO, without the supply mesh: the L, the 22
+macros (queue `q`, checkpoint `c`, rename log `l`) and the signal layers. The
+ECO's new cells sit at the west edge between `c5` and `l0`, and at this
+scale the layout looks as release 1.0's does.
 
 **Release 1.0** is commit 59b7f66, tagged `v1.0`. Its release run r08,
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build
@@ -23,6 +24,9 @@ folder, built every stage from committed files and ended **SIGNOFF PASS**
 with 30 checks passed under the release bars, and every own script passed
 (runs/r08_release.rst). Every database it built equals the one that r07
 signed off. What remains open is listed at the end of this file.
+
+**Release 1.1** widens the register ring's hop count from 4 to 8 bits, as an
+ECO on release 1.0's signed-off database (see Release 1.1 below).
 
 ## Targets and results
 
@@ -46,10 +50,10 @@ reports.
 | SRAM clock against its flops | hand-off table | within 20.1 ps SS and 16.4 ps FF (runs/r07_sram_clock_arrival.csv, equal in r08) | r08, clock_report.tcl |
 | Hold buffers | at most 10% of cell area | 3.00% (4,502 cells) | r08, cell_mix.tcl |
 | SLVT cells | at most 25% of cells | 0% (LVT and RVT only) | r08, cell_mix.tcl |
-| Static IR drop per rail | 2% | 1.40% VDD, 1.44% VSS (signoff, every M9 pin fed along its length); 5.04% VDD and 8.16% VSS fed from 16 um bumps at a 50 um pitch a rail (`make own-ir-bumps`), open | r08, signoff and flow/ir.tcl |
+| Static IR drop per rail | 2% | 1.40% VDD, 1.44% VSS (signoff, every M9 pin fed along its length); fed from 16 um bumps at a 50 um pitch a rail, 5.04% VDD and 8.16% VSS at sign-off's power (`make own-ir-bumps`) and 3.28% VDD and 4.95% VSS with each macro at the specification's power alone (`make own-ir-spec-macros`), open | r08, signoff and flow/ir.tcl |
 | Electrical | slew 320 ps, no bare port | 0 pins over (worst 284 ps at SS), 0 ports without a buffer | r08, signoff |
 | Routing | no overflow, no DRC | 0 router markers, 0 opens or shorts; signoff drc passed (73 of 361 windows; 18 rules that stock blocks also break are not judged) | r08, signoff |
-| Power | for information | 134.3 mW on the workload at SS | r08, signoff |
+| Power | for information | 134.3 mW on the workload at SS with each macro's Liberty clock energy and the specification's figure; 57.5 mW with the specification's figure alone (specification, Power) | r08, signoff and scripts/macro_power_table.py |
 | Scan | 8 chains that shift | 8 chains of 1,077 to 1,078 shift 256 or 257 bits with no mismatch | r08, scan_shift_sim.sh |
 | Reset | no unknown control output | 0 unknown in four reset phases | r08, reset_sim.sh |
 | Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | r08, signoff |
@@ -68,6 +72,8 @@ The test command, which CI runs, is:
     make -j 8 ci
 
 It runs `signoff run signoff/vector_rename.toml --only lock,design,bench,coverage,mutants`,
+the same checks of release 1.1's patched copy (`make ring-reach-function`), the
+ECO tools on inputs made to stop them (`make ring-reach-bad`),
 the RTL assertion on a live checkpoint id, the bench's unknown-bit check in
 Icarus on a micro-op with one unknown bit, the flow through global placement
 with its constraint, macro and supply checks, the floorplan and scan check,
@@ -82,7 +88,10 @@ views` (hand-off views of the ECO database), `make picture` (the layout
 picture), `make unit-size` (cells and area by unit), and `make signoff` (the
 ECO and the views, then the whole `signoff` run on the ECO database beside
 the project's own scripts, and last the bump-fed drop, `make
-own-ir-bumps`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv). Every stage
+own-ir-bumps`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make
+own-ir-spec-macros` (the same drop with each macro at the specification's
+power alone), and release 1.1's `make eco-ring-reach` and `make
+signoff-ring-reach` (see Release 1.1). Every stage
 keeps its database, and a stage runs again only when the content of its
 inputs changes. Build results go to build/, which may be a link to a cache
 folder. A detailed route takes about 70 minutes and 32 GB on eight threads:
@@ -106,6 +115,8 @@ FF (written without driving cells), the netlist and SPEF, and the SDC of both
 modes as timed. `make signoff` builds them before it runs the command. The
 abstract and the three timing models are committed under views/, and every
 whole sign-off run checks that the ones it builds equal them (`rebuilt`).
+Release 1.1's are under views/ring_reach/, written by the same script from
+the ECO database through `make eco-ring-reach`.
 The GDS, netlist, SPEF and database stay build results. The integration
 notes (doc/integration.rst) tell a chip team how to place, time, feed and
 test an instance.
@@ -131,6 +142,52 @@ release. Commits after 59b7f66 change the bench (a process a test phase, a
 dispatch check at exceptions, the unknown-bit case in Icarus) and the
 documents and runs, and they are not part of release 1.0.
 
+## Release 1.1
+
+Release 1.1 lets a ring request reach the 256th node downstream, for chips
+with more than 16 cores on one register ring. The hop count has 8 bits, in
+bits 31:28 and 24:21 of the packet, and the address keeps 5 bits (20:16).
+Packets with bits 24:21 zero behave as in release 1.0. Every node on the ring
+must take the new format, and a ring master must never send an address above
+31 (interface and integration notes, Register ring).
+
+The change is an ECO on release 1.0's routed database, and release 1.0's
+RTL, bench, model, constraints, flow and views stay as they are, so `make
+signoff` still builds release 1.0. Its parts:
+
+- eco/ring_reach/: the RTL patch (`config_ring` only), the bench and model
+  patches with the new ring checks, the ECO scripts and their make file;
+- `make eco-ring-reach`: the patched copy under build/ring_reach/src, its
+  synthesis by release 1.0's script, the output packet register's cone (188
+  cells) copied into release 1.0's database with the dead gates removed (127),
+  the new cells placed with every start cell locked, the changed nets routed
+  alone with every other net held, the timing of both modes at both corners,
+  the GDS and the views;
+- signoff/vector_rename_ring_reach.toml, with release 1.0's locked limits, a
+  `[frozen]` table against release 1.0's database, goals on the cells added
+  and moved and the nets rerouted, and the six planted ring faults;
+- views/ring_reach/: the abstract (equal to release 1.0's) and the SS, TT and
+  FF timing models;
+- `make signoff-ring-reach`: release 1.0's database if it is missing, the
+  ECO and the views, then the command and the own scripts on the ECO
+  database, and the bump-fed drops.
+
+Figures of release 1.1 (run r10, beside release 1.0's r08 where they differ):
+
+| Figure | Release 1.0 (r08) | Release 1.1 (r10) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 188, 127, 0, 0 |
+| Nets rerouted (sign-off's count) | | @NETS@ |
+| Synthesised cells | 85,248 | 85,378 |
+| Placed cells | 92,718 | 92,779 |
+| Setup at SS, func | +11.2 ps | +11.2 ps |
+| Hold at FF | +6.6 ps | @HOLD@ |
+| Power on the workload at SS | 134.3 mW | 134.3 mW |
+| Wire length | 670,596 um | @WIRE@ |
+| Bump-fed drop, VDD and VSS | 5.04%, 8.16% | 5.04%, 8.16% |
+
+@RELEASE11@
+
 ## RTL freeze
 
 The RTL is frozen at commit 3c5b2ae, which cracks memory groups with the
@@ -149,21 +206,29 @@ freeze fixes is given in the specification (Floorplan).
 | scripts/ | the project's own checks of targets that `signoff` does not measure |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, design review |
-| views/ | the committed hand-off abstract and timing models (generated by `make views`) |
+| views/ | the committed hand-off abstract and timing models (generated by `make views`; release 1.1's under views/ring_reach/) |
+| eco/ring_reach/ | release 1.1: the patches of RTL, bench and model, and the ECO scripts |
 | runs/ | the runs table and a record of each deciding run |
 | tests/ | cases that the project's checks are run on |
 
 ## Open items
 
 See signoff/pending, runs/ and the design review (rows R27 to R40 are the
-reading of r06). In short:
+reading of r06, R41 to R45 the review of the ring reach ECO). In short:
 
 - Nothing stands in signoff/pending: release run r08 passed under the
   release bars.
 - Fed from bumps alone (16 um at a 50 um pitch a rail), the block drops
-  more than 2% (5.04% on VDD and 8.16% on VSS, r08). The 2% target holds
-  with every M9 pin fed along its length, as the specification (Power) and
-  the integration notes (Power) state.
+  more than 2%. It drops 5.04% on VDD and 8.16% on VSS at sign-off's power,
+  and still 3.28% and 4.95% with each macro at the specification's power
+  alone (r08 database). VSS is bound by its feed, whose first column stands
+  50 um from the west edge, and VDD by the rails at a row end beside the
+  first queue bank. The 2% target holds with every M9 pin fed along its
+  length, as the specification (Power) and the integration notes (Power)
+  state.
+- Sign-off's 134.3 mW counts each macro's Liberty clock energy and the
+  specification's figure together, so it is an upper bound. With the
+  specification's figure alone the block draws 57.5 mW (91 mA at 0.63 V).
 - The block is 85,248 cells after synthesis and 92,718 placed, against the
   plan's 50,000. The specification (Size by unit) gives where they go.
 - Four mutants survive, within the bars. Two lost resets of map restore
