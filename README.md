@@ -177,16 +177,20 @@ Figures of release 1.1 (run r10, beside release 1.0's r08 where they differ):
 | Figure | Release 1.0 (r08) | Release 1.1 (r10) |
 |---|---|---|
 | Cells added, removed, resized, moved | | 188, 127, 0, 0 |
-| Nets rerouted (sign-off's count) | | @NETS@ |
+| Nets rerouted (sign-off's count) | | 410 (the 188 new, 95 start nets and the 127 removed) |
 | Synthesised cells | 85,248 | 85,378 |
 | Placed cells | 92,718 | 92,779 |
 | Setup at SS, func | +11.2 ps | +11.2 ps |
-| Hold at FF | +6.6 ps | @HOLD@ |
+| Hold at FF | +6.6 ps | +5.1 ps, on the scan path out of the leaf register `u_ring.log_copy[6]_reg` |
 | Power on the workload at SS | 134.3 mW | 134.3 mW |
-| Wire length | 670,596 um | @WIRE@ |
+| Wire length | 670,596 um | 671,093 um |
 | Bump-fed drop, VDD and VSS | 5.04%, 8.16% | 5.04%, 8.16% |
 
-@RELEASE11@
+Run r10, `make signoff-ring-reach SIGNOFF_FLAGS=--record` in the working
+tree, ended SIGNOFF PASS with 31 checks, frozen and goals among them, and
+every own script passed (runs/r10_ring_reach.rst). The run before it, r09,
+failed routing on 14 corner spacing violations that the ECO's route had not
+seen (runs/r09_ring_reach.rst, review row R41).
 
 ## RTL freeze
 
