@@ -517,8 +517,9 @@ Release 1.1 widens the ring's hop count as an ECO on release 1.0's routed
 database (specification, Ring reach in release 1.1). Its plan was reviewed by
 a reviewer who had no part in it, given the requirements, the plan and the
 released design. Rows R41 to R45 are what that review found, with the
-review's own ids E1 to E5. Run r09 is the ECO's whole sign-off run
-(runs/r09_ring_reach.rst).
+review's own ids E1 to E5. Run r09 was the ECO's first whole sign-off run
+and failed routing (runs/r09_ring_reach.rst), and run r10 passed with the
+fix (runs/r10_ring_reach.rst).
 
 .. list-table::
    :header-rows: 1
@@ -540,12 +541,17 @@ review's own ids E1 to E5. Run r09 is the ECO's whole sign-off run
        stopped after 36 minutes on ``u_cracker.buffer[1174]_reg/SI``.
      - The route holds every other net: its wire is detached and its shapes
        stand in as fixed special wiring, so the router routes the 270
-       changed nets alone and cannot move the rest. A held net that ends in
-       a violation with them is released for the next attempt. No route of
-       the whole block is run. The goal on ``nets_rerouted`` is the 270 nets
-       with as many again allowed.
-     - The ECO stage's log (eco/ring_reach/route.sh) and run r09 (frozen,
-       goals, slack, routing).
+       changed nets alone and cannot move the rest. The router does not
+       check corner spacing against such wiring, which left 14 violations in
+       r09, so after each attempt the held nets get their wires back and the
+       router's own check runs over the new wiring. A held net that a
+       violation names is released with its wires, and the next attempt
+       mends from the last one's wiring. No route of the whole block is run.
+       The goal on ``nets_rerouted`` is the 270 nets with as many again
+       allowed.
+     - The ECO stage's log (eco/ring_reach/route.sh) and run r10 (frozen,
+       goals, slack, routing: 410 nets rerouted, 13 of them released
+       neighbours).
    * - R42 (E2)
      - serious, fixed
      - A release 1.0 ring master writes data 1 to address 33 at hops 0.
@@ -568,7 +574,7 @@ review's own ids E1 to E5. Run r09 is the ECO's whole sign-off run
        is the same set of packets as release 1.0's decode.
      - Only the output packet register's D logic is copied: 188 cells on 63
        register outputs (eco/ring_reach/cone.py).
-     - The ``[frozen]`` and crossings checks of run r09.
+     - The ``[frozen]`` and crossings checks of run r10.
    * - R44 (E4)
      - minor, fixed
      - The plan said that 8 bits reach 255 nodes. Hops 15 reaches the 16th
@@ -583,8 +589,10 @@ review's own ids E1 to E5. Run r09 is the ECO's whole sign-off run
      - After its route the ECO times both modes at both corners on its own
        extraction (eco/ring_reach/finish.tcl and timing.tcl), and stops if a
        ring path misses hold or setup or any pin breaks a slew, capacitance
-       or fanout limit. None did, so nothing was repaired or swapped.
-     - The ECO stage's timing report and run r09 (slack, electrical).
+       or fanout limit. None did, so nothing was repaired or swapped, and
+       the repair itself has not been written. The worst hold after the ECO
+       is +5.1 ps at FF, on a scan path out of a leaf register.
+     - The ECO stage's timing report and run r10 (slack, electrical).
 
 Bench runs
 ----------

@@ -105,3 +105,23 @@ change needs a reason from a report, a review or a failing test.
      - 0 router markers; signoff drc passed
      - 92,718
      - 10,932
+   * - r09
+     - release 1.1: ring reach patch of ``config_ring`` on the frozen RTL
+     - the ring reach ECO on r08's database (cone copy, held-net route) and its whole sign-off run: SIGNOFF FAIL on 14 corner spacing violations that the route had not seen
+     - +11.2 (signoff)
+     - 0 (signoff)
+     - +5.1 (signoff, FF)
+     - not reported
+     - 0 router markers; signoff routing failed (14 corner spacing)
+     - 92,779
+     - 10,936
+   * - r10
+     - as r09
+     - the ECO again with the router's check after each route and the named neighbours released (3 attempts), and its whole sign-off run with ``--record``: SIGNOFF PASS
+     - +11.2 (signoff)
+     - 0 (signoff)
+     - +5.1 (signoff, FF)
+     - not reported
+     - 0 router markers, 0 between nets in the router's check; signoff drc and routing passed
+     - 92,779
+     - 10,936
