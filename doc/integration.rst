@@ -28,6 +28,15 @@ and the three timing models are also committed under views/, and every whole
 sign-off run builds them again and checks that they equal the committed ones
 (the ``rebuilt`` check). The rest are build results and are not committed.
 
+Release 1.1 changes only the ring node's logic, so its abstract equals
+release 1.0's and only the timing models differ, in the ring arcs. ``make
+eco-ring-reach`` writes its views into build/ring_reach/views_build/views/,
+and the abstract and the three models are committed under views/ring_reach/.
+Its figures come from run r10 (runs/r10_ring_reach.rst). Where they differ
+from release 1.0's, the worst hold at FF is +5.1 ps instead of +6.6 ps, on a
+ring scan path, and the wire length is 671,093 um. Timing, power and drop are
+otherwise those given below.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
