@@ -502,13 +502,14 @@ sign-off run that followed the fixes (runs/r07_signoff.rst).
        the ring first.
      - ``make own-reset-sim`` (phase "both mid-run").
    * - R40
-     - minor, open
+     - minor, fixed in release 1.1
      - The ring packet's ``hops`` field has 4 bits, so a request reaches at
        most the 16th node after the one where it enters. A chip with 64
        instances on one ring could not address them all from one point.
-     - None in the block. The chip must place ring masters so that no
-       target lies more than 16 nodes downstream, or split the ring.
-     - The integration notes (Register ring).
+     - None in release 1.0, whose chip must place ring masters so that no
+       target lies more than 16 nodes downstream. Release 1.1 has an 8-bit
+       count, which reaches the 256th node (rows R41 to R45).
+     - The integration notes (Register ring) and ``+test=ring_hops``.
 
 Review of the ring reach ECO
 ----------------------------

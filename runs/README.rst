@@ -125,3 +125,13 @@ change needs a reason from a report, a review or a failing test.
      - 0 router markers, 0 between nets in the router's check; signoff drc and routing passed
      - 92,779
      - 10,936
+   * - r11
+     - as r09
+     - release run of release 1.1: the ECO from release 1.0's stages (r08's, checked by SHA-256) in a fresh clone of 5ac1f38 and the whole sign-off run with ``--release``: SIGNOFF PASS, every ECO output equal to r10's
+     - +11.2 (signoff)
+     - 0 (signoff)
+     - +5.1 (signoff, FF)
+     - not reported
+     - 0 router markers, 0 between nets in the router's check; signoff drc and routing passed
+     - 92,779
+     - 10,936

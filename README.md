@@ -25,8 +25,12 @@ with 30 checks passed under the release bars, and every own script passed
 (runs/r08_release.rst). Every database it built equals the one that r07
 signed off. What remains open is listed at the end of this file.
 
-**Release 1.1** widens the register ring's hop count from 4 to 8 bits, as an
-ECO on release 1.0's signed-off database (see Release 1.1 below).
+**Release 1.1** is commit 5ac1f38, tagged `v1.1`. It widens the register
+ring's hop count from 4 to 8 bits, as an ECO on release 1.0's signed-off
+database. Its release run r11, `make signoff-ring-reach
+SIGNOFF_FLAGS=--release` in a fresh clone, ended **SIGNOFF PASS** with 32
+checks passed under the release bars, frozen and goals among them, and every
+own script passed (runs/r11_release.rst, and Release 1.1 below).
 
 ## Targets and results
 
@@ -58,7 +62,7 @@ reports.
 | Reset | no unknown control output | 0 unknown in four reset phases | r08, reset_sim.sh |
 | Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | r08, signoff |
 | Coverage | 90% of lines and branches | 99.82% of lines, 99.27% of branches | r08, signoff |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 30 checks passed | r08, signoff |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 30 checks passed; release 1.1: SIGNOFF PASS under `--release`, 32 checks passed | r08 and r11, signoff |
 
 ## Using the repository
 
@@ -186,11 +190,20 @@ Figures of release 1.1 (run r10, beside release 1.0's r08 where they differ):
 | Wire length | 670,596 um | 671,093 um |
 | Bump-fed drop, VDD and VSS | 5.04%, 8.16% | 5.04%, 8.16% |
 
-Run r10, `make signoff-ring-reach SIGNOFF_FLAGS=--record` in the working
-tree, ended SIGNOFF PASS with 31 checks, frozen and goals among them, and
-every own script passed (runs/r10_ring_reach.rst). The run before it, r09,
-failed routing on 14 corner spacing violations that the ECO's route had not
-seen (runs/r09_ring_reach.rst, review row R41).
+Release 1.1 is the tree at commit 5ac1f38 (annotated tag `v1.1`). Its
+release run r11 was `make signoff-ring-reach SIGNOFF_FLAGS=--release` in a
+fresh clone. Rebuilding release 1.0 first would not have ended within six
+hours, so the build folder started with exactly the stages of r08's clean
+build of release 1.0, each checked by SHA-256, and make found every stamp of
+those stages unchanged. The run ended SIGNOFF PASS with 32 checks passed,
+frozen, goals and record among them, every own script passed, and it took
+57 minutes. Every file that its ECO wrote equals r10's (runs/r11_release.rst).
+Run r10, with `--record`, wrote release 1.1's rows of runs/signoff.csv, and
+r09 before it failed routing on 14 corner spacing violations that the ECO's
+route had not seen (runs/r09_ring_reach.rst, review row R41). The release
+run was started 3 h 40 min into its session, once r10 had recorded its
+figures, and not at the session's beginning. Commits after 5ac1f38 change
+only documents and runs.
 
 ## RTL freeze
 
@@ -230,6 +243,19 @@ reading of r06, R41 to R45 the review of the ring reach ECO). In short:
   first queue bank. The 2% target holds with every M9 pin fed along its
   length, as the specification (Power) and the integration notes (Power)
   state.
+- Release 1.1's ECO stage stops, rather than repairs, if a ring path misses
+  hold or setup or a pin breaks a slew, capacitance or fanout limit. None
+  did, so the repair branch has not been written or run. After the ECO the
+  worst hold at FF is +5.1 ps (r08 +6.6 ps), on a scan path out of a
+  register that the new logic reads.
+- The router's check after the ECO's route still reports nine violations
+  within two nets (`_064113_` and `_080724_`) that release 1.0 routed and
+  the ECO did not touch; sign-off's routing check passes them, in release
+  1.0 as in 1.1.
+- Release 1.0 was not rebuilt from an empty folder after release 1.1's
+  changes. Its RTL, bench model, constraints, flow, views and settings are
+  unchanged, and in r11's clone make found every stamp of its stages
+  unchanged.
 - Sign-off's 134.3 mW counts each macro's Liberty clock energy and the
   specification's figure together, so it is an upper bound. With the
   specification's figure alone the block draws 57.5 mW (91 mA at 0.63 V).
@@ -249,7 +275,8 @@ reading of r06, R41 to R45 the review of the ring reach ECO). In short:
 - A mirrored instance would put pins off the routing tracks, so the block
   is placed at R0 only, and its timing models carry neither the derates
   nor the uncertainty (integration notes).
-- CI took 29.7 minutes on a clean clone of 6191d09 beside a detailed
-  route, against the aim of 20. Since the bench was split into a process a
-  phase, it is bound by the flow through global placement, not by
-  sign-off's bench builds (design review, R35).
+- CI took 16 min 21 s on a clean clone of 5ac1f38 with release 1.1's
+  function checks added, beside release run r11's ECO stages, against the
+  aim of 20. Before release 1.1 it took 29.7 minutes on a clean clone of
+  6191d09 beside a detailed route (design review, R35). The loads differ, so
+  the two figures only show that CI stays well within its limit.
