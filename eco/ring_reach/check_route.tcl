@@ -2,9 +2,21 @@
 # regular again: the route itself saw the held nets only as fixed shapes and
 # missed corner spacing against them
 set rr_dir $::env(RR_DIR)
-read_db $rr_dir/10_2_ring_reach.odb
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : 10}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "ring_reach"}]
+read_db $rr_dir/${step}_2_$eco_name.odb
 set_thread_count $::env(NUM_THREADS)
-set file [open $rr_dir/route_window.txt]
-set window [string trim [read $file]]
+set file [open $rr_dir/route_windows.txt]
+set windows [split [string trim [read $file]] "\n"]
 close $file
-drt::check_drc -output_file $rr_dir/reports/eco_check_drc.rpt -box $window
+set report [open $rr_dir/reports/eco_check_drc.rpt.new w]
+foreach window $windows {
+  file delete $rr_dir/reports/eco_check_window.rpt
+  drt::check_drc -output_file $rr_dir/reports/eco_check_window.rpt -box $window
+  set file [open $rr_dir/reports/eco_check_window.rpt]
+  puts -nonewline $report [read $file]
+  close $file
+}
+close $report
+file rename -force $rr_dir/reports/eco_check_drc.rpt.new $rr_dir/reports/eco_check_drc.rpt
+puts "checked [llength $windows] windows"

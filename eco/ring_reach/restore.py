@@ -5,12 +5,14 @@ import sys
 import odb
 
 rr_dir = os.environ["RR_DIR"]
+step = os.environ.get("ECO_STEP", "10")
+eco_name = os.environ.get("ECO_NAME", "ring_reach")
 db = odb.dbDatabase.create()
-odb.read_db(db, os.path.join(rr_dir, "10_2_held.odb"))
+odb.read_db(db, os.path.join(rr_dir, f"{step}_2_held.odb"))
 block = db.getChip().getBlock()
 
 restored = 0
-with open(os.path.join(rr_dir, "10_2_held.txt")) as table:
+with open(os.path.join(rr_dir, f"{step}_2_held.txt")) as table:
     for line in table:
         name, wire_id, swire_id = line.split()
         net = block.findNet(name)
@@ -40,8 +42,12 @@ if unrouted:
     sys.exit(f"restore.py: {len(unrouted)} routed nets without wires: {unrouted[:10]}")
 print(f"{restored} held nets given their wires back; each of the {len(routed)} ECO nets and {len(released)} released nets has a wire")
 
-# The area of the new wiring, with a margin of 1 um, for the router's check
-edges = []
+# The area of the new wiring, for the router's check: 10 um tiles that a
+# shape comes within 1 um of, joined along each row of tiles. A check of the
+# whole die took 47 GB and was stopped.
+margin = block.getDbUnitsPerMicron()
+tile = 10 * margin
+marked = set()
 for name in routed + released:
     paths = odb.dbWirePathItr()
     paths.begin(block.findNet(name).getWire())
@@ -50,11 +56,17 @@ for name in routed + released:
     while paths.getNextPath(path):
         while paths.getNextShape(path_shape):
             shape = path_shape.shape
-            edges.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-margin = block.getDbUnitsPerMicron()
-window = (min(edge[0] for edge in edges) - margin, min(edge[1] for edge in edges) - margin,
-          max(edge[2] for edge in edges) + margin, max(edge[3] for edge in edges) + margin)
-with open(os.path.join(rr_dir, "route_window.txt"), "w") as text:
-    text.write(" ".join(str(value) for value in window) + "\n")
-print("window of the new wiring (dbu): " + " ".join(str(value) for value in window))
-odb.write_db(db, os.path.join(rr_dir, "10_2_ring_reach.odb"))
+            for column in range((shape.xMin() - margin) // tile, (shape.xMax() + margin) // tile + 1):
+                for row in range((shape.yMin() - margin) // tile, (shape.yMax() + margin) // tile + 1):
+                    marked.add((row, column))
+windows = []
+for row, column in sorted(marked):
+    if windows and windows[-1][0] == row and windows[-1][2] == column - 1:
+        windows[-1][2] = column
+    else:
+        windows.append([row, column, column])
+with open(os.path.join(rr_dir, "route_windows.txt"), "w") as text:
+    for row, first, last in windows:
+        text.write(f"{first * tile} {row * tile} {(last + 1) * tile} {(row + 1) * tile}\n")
+print(f"new wiring in {len(marked)} tiles of 10 um, checked as {len(windows)} windows")
+odb.write_db(db, os.path.join(rr_dir, f"{step}_2_{eco_name}.odb"))

@@ -15,6 +15,8 @@ from openroad import Design, Tech
 
 rr_dir = os.environ["RR_DIR"]
 report_dir = os.path.join(rr_dir, "reports")
+step = os.environ.get("ECO_STEP", "10")
+eco_name = os.environ.get("ECO_NAME", "ring_reach")
 
 
 def read_list(path):
@@ -24,7 +26,7 @@ def read_list(path):
 
 tech = Tech()
 design = Design(tech)
-design.readDb(os.environ.get("RR_ROUTE_START", os.path.join(rr_dir, "10_1_ring_reach.odb")))
+design.readDb(os.environ.get("RR_ROUTE_START", os.path.join(rr_dir, f"{step}_1_{eco_name}.odb")))
 block = design.getBlock()
 
 # Nets to route: the ECO's, and any net that an attempt before left in a
@@ -41,8 +43,8 @@ print(f"{len(extra)} nets released with their wires: {' '.join(extra)}")
 # Guides of the nets to route alone
 kept = 0
 keep = False
-with open(os.path.join(rr_dir, "10_1_ring_reach.guide")) as source, \
-        open(os.path.join(rr_dir, "10_2_route.guide"), "w") as guides:
+with open(os.path.join(rr_dir, f"{step}_1_{eco_name}.guide")) as source, \
+        open(os.path.join(rr_dir, f"{step}_2_route.guide"), "w") as guides:
     for line in source:
         text = line.strip()
         if text not in ("(", ")") and len(text.split()) == 1:
@@ -91,7 +93,7 @@ for access_point in access_points:
     odb.dbAccessPoint_destroy(access_point)
 print(f"{len(access_points)} access points of the start database removed")
 
-design.evalTclString(f"read_guides {rr_dir}/10_2_route.guide")
+design.evalTclString(f"read_guides {rr_dir}/{step}_2_route.guide")
 design.evalTclString(f"set_routing_layers -signal {os.environ['SIGNAL_LAYERS']} -clock {os.environ['CLOCK_LAYERS']}")
 design.evalTclString(f"set_thread_count {os.environ['ROUTE_THREADS']}")
 design.evalTclString(f"detailed_route -output_drc {report_dir}/eco_drc.rpt "
@@ -99,8 +101,8 @@ design.evalTclString(f"detailed_route -output_drc {report_dir}/eco_drc.rpt "
 
 # The router's state breaks on later edits of the database in this session,
 # so the held nets get their wires back in a session of their own
-with open(os.path.join(rr_dir, "10_2_held.txt"), "w") as table:
+with open(os.path.join(rr_dir, f"{step}_2_held.txt"), "w") as table:
     for net, wire, swire in held:
         table.write(f"{net.getName()} {wire.getId()} {swire.getId()}\n")
-design.writeDb(os.path.join(rr_dir, "10_2_held.odb"))
+design.writeDb(os.path.join(rr_dir, f"{step}_2_held.odb"))
 print("wrote the routed database with the held nets still special")
