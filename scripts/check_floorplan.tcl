@@ -1,18 +1,14 @@
-# Holds a placed database and the flow settings to the floorplan and scan targets
-foreach setting {PLACED_DB TECH_LEF CELL_LEF_FILES BOX_UM NOTCH_UM SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS} {
+# Holds a placed database and the flow settings to the floorplan and scan
+# targets, or an abstract (ABSTRACT_LEF) to the mirror placements alone
+set orientations [expr {[info exists ::env(ORIENTATIONS)] ? $::env(ORIENTATIONS) : "R0"}]
+set abstract [expr {[info exists ::env(ABSTRACT_LEF)] ? $::env(ABSTRACT_LEF) : ""}]
+set settings [expr {$abstract eq "" ? {PLACED_DB TECH_LEF CELL_LEF_FILES BOX_UM NOTCH_UM SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS} : {TECH_LEF PLATFORM_DIR}}]
+foreach setting $settings {
   if {![info exists ::env($setting)]} {
     puts "FAIL setting $setting is missing"
     exit 1
   }
 }
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEF_FILES) {
-  read_lef $lef
-}
-read_db $::env(PLACED_DB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
 proc verdict {ok what} {
@@ -23,6 +19,122 @@ proc verdict {ok what} {
     incr ::failures
   }
 }
+
+# The chip lays the kit's tracks from its own origin. The offsets and pitches
+# are read from the kit's track script, in microns.
+proc kit_tracks {dbu} {
+  set tracks {}
+  set file [open $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)$} $line -> layer x_offset x_pitch y_offset y_pitch]} {
+      error "unread line in make_tracks.tcl: $line"
+    }
+    if {![dict exists $tracks $layer]} {
+      dict set tracks $layer [lmap value [list $x_offset $x_pitch $y_offset $y_pitch] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $file
+  return $tracks
+}
+
+# Origins of each placement, in dbu past a multiple of 48 nm along x and y.
+# A mirrored axis takes 12 nm, which with the 181.98 um outline puts every M4
+# and M5 pin on track.
+set origins {R0 {0 0} MY {12 0} MX {0 12} R180 {12 12}}
+
+# Pins as {name layer direction xMin yMin xMax yMax}, in dbu with the block's
+# origin at 0 0. A pin on a vertical layer must have its centre line on an x
+# track, one on a horizontal layer on a y track.
+proc check_orientations {pins width height dbu what} {
+  set tracks [kit_tracks $dbu]
+  foreach orientation $::orientations {
+    if {![dict exists $::origins $orientation]} {
+      verdict 0 "orientation $orientation is not one of R0, MY, MX and R180"
+      continue
+    }
+    lassign [dict get $::origins $orientation] origin_x origin_y
+    set flip_x [expr {$orientation in {MY R180}}]
+    set flip_y [expr {$orientation in {MX R180}}]
+    set off {}
+    foreach pin $pins {
+      lassign $pin name layer direction x0 y0 x1 y1
+      if {![dict exists $tracks $layer]} {
+        lappend off "$name ($layer has no tracks)"
+        continue
+      }
+      lassign [dict get $tracks $layer] x_offset x_pitch y_offset y_pitch
+      if {$direction eq "VERTICAL"} {
+        set centre [expr {$x0 + $x1}]
+        set chip [expr {$flip_x ? 2 * ($origin_x + $width) - $centre : 2 * $origin_x + $centre}]
+        set offset $x_offset
+        set pitch $x_pitch
+      } else {
+        set centre [expr {$y0 + $y1}]
+        set chip [expr {$flip_y ? 2 * ($origin_y + $height) - $centre : 2 * $origin_y + $centre}]
+        set offset $y_offset
+        set pitch $y_pitch
+      }
+      # Twice the coordinates, so that a centre between two dbu stays whole
+      if {($chip - 2 * $offset) % (2 * $pitch) != 0} {
+        lappend off "$name ($layer)"
+      }
+    }
+    verdict [expr {[llength $off] == 0}] "$what at $orientation: [llength $off] of [llength $pins] signal pins off track [lrange $off 0 4]"
+  }
+}
+
+if {$abstract ne ""} {
+  read_lef $::env(TECH_LEF)
+  read_lef $abstract
+  set master ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[$candidate getType] eq "BLOCK"} {
+        set master $candidate
+      }
+    }
+  }
+  if {$master eq ""} {
+    puts "FAIL no block in $abstract"
+    exit 1
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend pins [list [$mterm getName] [$layer getName] [$layer getDirection] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set symmetry [expr {[$master getSymmetryX] && [$master getSymmetryY] ? "X Y" : "not X Y"}]
+  if {[llength $orientations] > 1} {
+    verdict [expr {$symmetry eq "X Y"}] "[file tail $abstract] states symmetry $symmetry"
+  }
+  check_orientations $pins [$master getWidth] [$master getHeight] $dbu "[$master getName] abstract"
+  if {$failures} {
+    puts "FAIL $failures checks"
+    exit 1
+  }
+  puts "PASS orientations of the abstract"
+  exit 0
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEF_FILES) {
+  read_lef $lef
+}
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
@@ -337,6 +449,21 @@ if {!$stitched} {
   verdict [expr {$missing == 0}] "every scan flop in a chain ($missing left out)"
   verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "chain lengths $lengths"
 }
+
+# Signal pins on the chip's tracks in each placement
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lappend pins [list [$bterm getName] [$layer getName] [$layer getDirection] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+check_orientations $pins [$die dx] [$die dy] $dbu "database"
 
 # Routing layers: signals on M1 to M7, M8 and M9 for supplies only
 proc top_layer {range} {

@@ -33,10 +33,12 @@ own-scan-shift:
 	OWN_BUILD_DIR=$(OWN_BUILD_DIR) scripts/scan_shift_sim.sh $(OWN_SCAN_NETLIST)
 
 # Utilization of the L and the other floorplan targets, on the final database
-# (the check's failing case is check-floorplan-bad)
+# (the check's failing case is check-floorplan-bad), with the pins on track at
+# each placement that the release allows
+ORIENTATIONS ?= R0
 own-utilization:
 	@mkdir -p $(OWN_BUILD_DIR)
-	@PLACED_DB=$(OWN_FINAL_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl > $(OWN_BUILD_DIR)/utilization.log 2>&1; \
+	@PLACED_DB=$(OWN_FINAL_DB) ORIENTATIONS="$(ORIENTATIONS)" $(OWN_OPENROAD) scripts/check_floorplan.tcl > $(OWN_BUILD_DIR)/utilization.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE)' $(OWN_BUILD_DIR)/utilization.log || { tail -5 $(OWN_BUILD_DIR)/utilization.log; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "utilization: PASS"; else echo "utilization: FAIL"; fi; \
