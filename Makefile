@@ -160,3 +160,6 @@ signoff: eco views
 
 # Release 1.1, the ring reach ECO
 include eco/ring_reach/ring_reach.mk
+
+# Release 1.2, mirror-capable pins
+include eco/mirror_pins/mirror_pins.mk
