@@ -285,4 +285,32 @@ figures only show that CI stays well within its limit.
 Release 1.2
 -----------
 
-Release 1.2 is in progress.
+Release 1.2 makes the block placeable at MY, MX and R180 as well as R0, as
+a metal-only ECO on release 1.1's routed database: every M3 pin of the south
+edge and the notch floor moves to the nearest free M5 track, and every M6
+pin of the west edge and the notch side to the nearest free M4 track, with
+the order along each edge kept. It is not built.
+
+What exists:
+
+- eco/mirror_pins/pins.py moves the pins (672 in run r12: 330 on the south
+  edge and 278 on the notch floor from M3 to M5, 53 on the west edge and 11
+  on the notch side from M6 to M4, at most 69 nm along the edge) and routes
+  their 670 nets globally. Release 1.1's held-net route then routes them.
+- eco/mirror_pins/finish.tcl and timing.tcl extract the routed database and
+  time both modes at both corners; symmetry.py adds SYMMETRY X Y to the
+  abstract. None of them has run on a routed release 1.2 database.
+- scripts/check_floorplan.tcl checks pins on track at R0, MX, MY and R180
+  with the origins of the plan. On release 1.0's abstract it finds 608 pins
+  off track at MY, 64 at MX and 672 at R180.
+- signoff/vector_rename_mirror_pins.toml, with release 1.1's limits, a
+  ``[frozen]`` table against release 1.1's database and goals of no cell
+  added, removed, resized or moved and at most 1,340 nets rerouted (the 670
+  nets of the moved pins and as many again for released neighbours).
+
+Run r12 (runs/r12_mirror_pins_route.rst) built release 1.0 and 1.1 from an
+empty folder and ran the ECO. Its route stopped after six attempts on one
+corner spacing violation between two nets that it had both routed, which
+the route's script cannot release. No view, GDS or sign-off run of release
+1.2 exists, and the orientation check has not run on a release 1.2
+abstract.

@@ -135,3 +135,13 @@ change needs a reason from a report, a review or a failing test.
      - 0 router markers, 0 between nets in the router's check; signoff drc and routing passed
      - 92,779
      - 10,936
+   * - r12
+     - as r09
+     - release 1.2's ECO (eco-mirror-pins) at 9ba0266 from an empty build folder: release 1.0 and 1.1 rebuilt (equal to r08 and r11 but for the global route database), 672 pins moved, route stopped after six attempts on a violation between two routed nets; no sign-off run
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - 426 in the router's check (1 between two routed nets)
+     - 92,779
+     - 10,936 (the ECO changes no cell)

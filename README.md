@@ -99,8 +99,9 @@ gives its contents, figures and release run.
   **SIGNOFF PASS** with 32 checks, and every own script passed
   ([runs/r11_release.rst](runs/r11_release.rst)).
 - **Release 1.2**, mirror-capable pins (metal-only ECO on release 1.1's
-  database, `make signoff-mirror-pins`): in progress
-  ([doc/releases.rst](doc/releases.rst), Release 1.2).
+  database, `make signoff-mirror-pins`): not built. Run r12 moved the 672
+  pins, and its route stopped after six attempts on a violation between two
+  routed nets ([runs/r12_mirror_pins_route.rst](runs/r12_mirror_pins_route.rst)).
 
 ## Open items
 
@@ -111,8 +112,8 @@ R41 to R45 on the ring reach ECO) and runs/ give the details.
   on VSS at sign-off's power, and 3.28% and 4.95% with each macro at the
   specification's power alone (r08). The 2% target holds with every M9 pin
   fed along its length (specification, Power, and integration notes, Power).
-- A mirrored instance would put pins off the routing tracks, so the block
-  is placed at R0 only, and its timing models carry neither the derates
+- A mirrored instance would put pins off the routing tracks, so releases
+  1.0 and 1.1 are placed at R0 only, and its timing models carry neither the derates
   nor the uncertainty (integration notes, Placement and Timing models).
 - Release 1.1's ECO stage stops, rather than repairs, if a ring path misses
   hold or setup or a pin breaks a slew, capacitance or fanout limit. None
@@ -120,8 +121,14 @@ R41 to R45 on the ring reach ECO) and runs/ give the details.
 - The router's check after release 1.1's route reports nine violations
   within two nets (`_064113_` and `_080724_`) that release 1.0 routed.
   Sign-off's routing check passes them, in release 1.0 as in 1.1.
-- Release 1.0 was not rebuilt from an empty folder after release 1.1's
-  changes ([doc/releases.rst](doc/releases.rst), Release 1.1).
+- Release 1.0 was rebuilt from an empty folder in r12, after release 1.1's
+  changes, up to its ECO database and netlist: every stage equals r08's but
+  the global route database, whose difference was not found (the detailed
+  route from it equals r08's). Its GDS, views and sign-off run were not
+  rebuilt. Release 1.1's ECO databases equal r11's.
+- Release 1.2's route cannot mend a violation between two nets that it has
+  both routed, and its ECO has no final database, views or sign-off run
+  (r12).
 - The block is 85,248 cells after synthesis and 92,718 placed, against the
   plan's 50,000. The specification (Size by unit) gives where they go.
 - Four mutants survive, within the bars. Two lost resets of map restore
