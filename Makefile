@@ -143,7 +143,7 @@ ci-early: $(BUILD_DIR)/5_1_global_place.odb
 # The flow checks and the floorplan check, each on a database with planted faults
 ci-faults: ci-flow-bad check-floorplan-bad
 
-ci: ci-function ci-negative ci-flow ci-early ci-faults own-reset-sim ring-reach-function ring-reach-bad
+ci: ci-function ci-negative ci-flow ci-early ci-faults own-reset-sim
 
 # The whole run: every stage to GDS, the ECO and the hand-off views, then the
 # command and our own scripts side by side, and last the drop from the bumps
@@ -157,9 +157,3 @@ signoff: eco views
 	cat build/own/own_checks.log; \
 	$(MAKE) --no-print-directory own-ir-bumps || status=1; \
 	exit $$status
-
-# Release 1.1, the ring reach ECO
-include eco/ring_reach/ring_reach.mk
-
-# Release 1.2, mirror-capable pins
-include eco/mirror_pins/mirror_pins.mk

@@ -53,7 +53,8 @@
       "tb/vector_rename_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "tests/cases"
     ],
     "data": [],
     "seconds": 40,
@@ -68,7 +69,7 @@
       "+test=cracking",
       "+test=trim,early_retire",
       "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_hops,ring_replay,ring_reset_hops",
       "+test=random +seed=1"
     ]
   },

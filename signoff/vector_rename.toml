@@ -16,6 +16,31 @@ built = "build/flow/views/vector_rename.lef"
 committed = "views/vector_rename_*.lib"
 built = "build/flow/views/vector_rename_*.lib"
 
+# Faults of the ring node, each caught by the ring checks of the bench
+[[fault]]
+patch = "tests/cases/ring_reach_faults/low_hops_only.patch"
+fails = "bench:run/test=reset_ring,ring_hops,ring_replay,ring_reset_hops"
+
+[[fault]]
+patch = "tests/cases/ring_reach_faults/no_borrow.patch"
+fails = "bench:run/test=reset_ring,ring_hops,ring_replay,ring_reset_hops"
+
+[[fault]]
+patch = "tests/cases/ring_reach_faults/answer_high_hops.patch"
+fails = "bench:run/test=reset_ring,ring_hops,ring_replay,ring_reset_hops"
+
+[[fault]]
+patch = "tests/cases/ring_reach_faults/address_four_bits.patch"
+fails = "bench:run/test=reset_ring,ring_hops,ring_replay,ring_reset_hops"
+
+[[fault]]
+patch = "tests/cases/ring_reach_faults/write_echo_lost.patch"
+fails = "bench:run/test=reset_ring,ring_hops,ring_replay,ring_reset_hops"
+
+[[fault]]
+patch = "tests/cases/ring_reach_faults/reset_keeps_output.patch"
+fails = "bench:run/test=reset_ring,ring_hops,ring_replay,ring_reset_hops"
+
 # modes
 [[mode]]
 name = "func"

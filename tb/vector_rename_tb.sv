@@ -2111,6 +2111,8 @@ module vector_rename_tb;
   logic [31:0] ring_transmit[$];
   logic [31:0] ring_received[$];
   int ring_received_cycle[$];
+  logic [31:0] ring_sent_log[$];
+  int ring_sent_log_cycle[$];
   logic next_ring_rst_n;
   logic next_ring_in_valid;
   logic [31:0] next_ring_in_data;
@@ -2139,6 +2141,8 @@ module vector_rename_tb;
       next_ring_in_valid = 1;
       next_ring_in_data = ring_transmit.pop_front();
       ring_sent_cycle = e;
+      ring_sent_log.push_back(next_ring_in_data);
+      ring_sent_log_cycle.push_back(e);
     end
     else begin
       next_ring_in_valid = 0;
