@@ -61,14 +61,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=recovery",
-      "+test=checkpoint_ids",
+      "+test=recovery,old_region_mispredict",
+      "+test=checkpoint_ids,early_resolution",
       "+test=writeback_window",
-      "+test=config",
+      "+test=config,avl_64bit",
       "+test=queue_alias",
-      "+test=cracking",
-      "+test=trim,early_retire",
-      "+test=reset_core",
+      "+test=cracking,widen_fractional",
+      "+test=trim,early_retire,late_writeback,whole_retire",
+      "+test=reset_core,mode_over_core_reset",
       "+test=reset_ring,ring_hops,ring_replay,ring_reset_hops",
       "+test=random +seed=1"
     ]

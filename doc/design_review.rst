@@ -515,7 +515,7 @@ Review of the ring reach ECO
 ----------------------------
 
 Release 1.1 widens the ring's hop count as an ECO on release 1.0's routed
-database (specification, Ring reach in release 1.1). Its plan was reviewed by
+database (specification, Ring node). Its plan was reviewed by
 a reviewer who had no part in it, given the requirements, the plan and the
 released design. Rows R41 to R45 are what that review found, with the
 review's own ids E1 to E5. Run r09 was the ECO's first whole sign-off run

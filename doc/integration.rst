@@ -846,20 +846,26 @@ two cycles of its own clock.
      - no core port accepts a transfer, and writeback, retire and branch
        inputs are ignored
    * - After it rises
-     - every core register is cleared, the queue, pipeline and rename log
-       are empty and the map is as after reset
+     - every core register but the copy of ``dispatch_hold`` is cleared, the
+       queue, pipeline and rename log are empty and the map is as after reset
+   * - Until the ring's ``MODE`` word has arrived again
+     - ``dispatch_ready`` low, at most 7 ring cycles and 11 core cycles after
+       ``core_rst_n`` rises while ``ring_clk`` runs and the ring is out of reset
 
 A core reset forgets every instruction, micro-op and checkpoint, so the
 dispatch block and the vector side must start from their own reset state with
-it. The ring keeps its ``MODE`` register and refuses accesses to core
-registers while the core is in reset. In simulation that refusal starts about
-30 ns after the pin falls and lasts until up to 80 ns after it rises.
+it. Dispatch opens again only once the ring has resent its ``MODE`` word, so
+``ring_clk`` must run for it. The ring keeps its ``MODE`` register and refuses accesses to core
+registers while the core is in reset. The Interface of vector_rename (Resets)
+bounds that refusal in ring and core cycles from the pin's edges.
 
-While ``ring_rst_n`` is low, no packet is taken or sent and the ring registers
-return to zero. A packet that arrives in the first ring cycle after the pin
-rises may be dropped, and the counts read zero for a few ring cycles. The core
-keeps running on its copy of the mode bits, which returns to zero 62 to 82 ns
-after the ring reset pin rises, once the ring resends its ``MODE`` word.
+A ring reset drops the packets that arrive from the ring cycle after
+``ring_rst_n`` falls until the ring cycle after the one in which it rises, and
+the ring registers return to zero. The counts then read zero for up to ten
+ring cycles after the rise. The core keeps running on its copy of the mode
+bits until the ring resends its ``MODE`` word, which reaches the core at most
+seven ring cycles and three core cycles after the rise (Interface of
+vector_rename, Resets).
 
 Test
 ----
@@ -945,17 +951,18 @@ vector_rename, Register ring.
      - 4 ns output budget on ``ring_clk``, 10 fF
 
 Both the input and the output of the node are registered, so a packet passes
-through it in two ring cycles. In release 1.0 the hop count has four bits,
-so a request reaches at most the sixteenth node after the point where it
-enters the ring. Release 1.1 has an 8-bit count in bits 31:28 and 24:21, so
-hops 255 reaches the 256th node, and its address has five bits.
+through it in two ring cycles. The hop count has 8 bits, low in bits 31:28
+and high in bits 24:21, so hops 255 reaches the 256th node after the point
+where the request enters the ring. The address has five bits (20:16).
 
-Every node on the ring has to take the 8-bit format of release 1.1: a release
-1.0 node would take a request with a count of 16 or more whose low four bits
-are zero. The ring master must never send an address above 31. Release 1.0
-refused such a request, while release 1.1 reads bits 24:21 as part of the
-count and delivers it further down the ring, where it can write another
-core's ``MODE``. Packets with bits 24:21 zero behave as in release 1.0.
+Every node on one ring must use this packet format. A node of the earlier
+format, with a 4-bit count, reads bits 24:21 as address bits, so it refuses a
+request that reaches it with bits 31:28 zero and bits 24:21 not, instead of
+passing it on. The ring master must never send an address above 31. The
+earlier format refused such a request, but this node reads bits 24:21 as the
+high count bits and passes it on, 16 nodes further for each step of those
+bits, where it can write another core's ``MODE``.
+
 The ``MODE`` crossing into the core domain assumes that ``ring_clk`` is at
 least four times slower than ``core_clk``, which holds in ``func``. Crossings
 between the two domains are bounded by 1,000 ps.
@@ -1024,8 +1031,6 @@ What stays open
   blocks also break are not judged. The kit has no LVS deck, so the layout
   was traced from metal and vias to the cells' pins, with the macros as their
   LEF pins.
-- The ring's ``hops`` field reaches at most 16 nodes downstream (Register
-  ring).
 - The block is 85,248 cells after synthesis, against the plan's estimate of
   50,000 (Specification of vector_rename, Size by unit).
 - Four mutants survive, within the bars. The design review (rows R28 and

@@ -157,6 +157,14 @@ registers: dispatch inputs 445 ps, writeback tags and ``uop_ready`` 555 ps,
 retire and branch inputs 500 ps, outputs 500 ps, and ring ports 4 ns on
 ``ring_clk``. In ``shift`` every port has 4 ns at 100 MHz.
 
+A field is ignored where the tables give it no meaning: ``eew`` outside the
+memory and whole-register kinds, the configuration fields outside kind 13, the
+register fields of kind 13, ``checkpoint_id`` without ``mark``, lanes beyond
+``dispatch_valid``, ``branch_mispredict`` and ``branch_id`` without
+``branch_valid``, ``retire_trim_valid`` and ``retire_trim_vl`` without
+``retire_exception``, and the tags of idle writeback ports. Every output of a
+slot without ``uop_valid`` is free.
+
 Instruction format
 ------------------
 
@@ -251,7 +259,10 @@ data group of a unit-stride or strided access is EMUL = LMUL * EEW / SEW, so
 L_mem = S + ``eew`` - ``vsew``, clamped to 0 to 3, where S is the signed
 log2 of LMUL (``vlmul`` 0 to 3 gives 0 to 3, and 5 to 7 give -3 to -1; S is 0
 under ``vill``). A unit-stride load with EEW 16 under e8 and mf2, for example,
-has L_mem = -1 + 1 - 0 = 0 and is one micro-op.
+has L_mem = -1 + 1 - 0 = 0 and is one micro-op. Widening and narrowing kinds
+use the wide group W = S + 1, clamped at 0, which is L + 1 for an integer
+LMUL and 0 for a fractional one. A ``vwadd.vv`` under e16 and mf2 therefore
+has W = 0 and is one micro-op that writes ``vd`` alone.
 
 Each instruction gives 2^C micro-ops, numbered j = 0 to 2^C - 1. Each operand
 has a group of 2^G registers. The register of an operand in micro-op j is its
@@ -277,24 +288,24 @@ base register plus (j >> (C - G)), except where the table says "j mod".
      - .vv, .vx, .vf and .vi forms
    * - 1
      - widening
-     - L+1
-     - L+1
+     - W
+     - W
      - L
      - L
      - L at most 2
    * - 2
      - widening .wv
-     - L+1
-     - L+1
+     - W
+     - W
      - L
-     - L+1
+     - W
      - vs2 is already wide
    * - 3
      - narrowing
-     - L+1
+     - W
      - L
      - L
-     - L+1
+     - W
      - two micro-ops write each vd register
    * - 4
      - mask result
@@ -400,7 +411,8 @@ of these holds:
 * the kind is 4 (mask result), whatever the policy, because each micro-op
   writes only its share of the mask register;
 * micro-op j writes the same register as micro-op j-1 of the same instruction
-  (narrowing, reduction and permutation), because the later micro-op adds to
+  (in any kind, for example narrowing, reduction, permutation and indexed
+  loads with L_mem above L), because the later micro-op adds to
   the partial result.
 
 The old destination is the mapping that is current when micro-op j is
@@ -417,9 +429,17 @@ Renaming rules
 * Free tags are allocated in the order of a circular free list. A tag freed
   at retire joins the end of the list. So the allocation order is fully
   determined by the order of allocation, frees and recovery.
+* A tag that is freed at retire before its writer's writeback is not
+  allocated again until that writeback has arrived, and the tags behind it in
+  the list wait with it. For a writeback in cycle c, the micro-op that takes
+  the tag next transfers at edge c+5 or later, so the late writeback can
+  never make the new owner ready.
 * Micro-ops are renamed strictly in program order. A source reads the
   mapping after every older micro-op's write, including those renamed in the
   same cycle.
+* Micro-ops take rename log entries in program order. After a core reset the
+  first micro-op takes log entry 0, and after an exception the entry after the
+  last retired one.
 * Every physical register is ready after reset. A tag becomes busy when it
   is allocated and ready when it appears on a writeback port.
 * A configuration instruction allocates the next of 16 vl/vtype registers in
@@ -430,10 +450,15 @@ Renaming rules
   registers are live, that is, while the next register in circular order is
   the committed one.
 * A micro-op that writes ``vd`` waits in the rename stage while no free tag is
-  left. Renaming never reorders micro-ops.
+  left that may be allocated. Renaming never reorders micro-ops.
 * A rename group waits whole until the free-list window, the vl/vtype
   registers and the 256-entry rename log have room for all of it. So with
   retire held the log fills to between 253 and 256 micro-ops.
+* A rename group that holds the last micro-op of an instruction of 64
+  micro-ops (a permutation at LMUL 8) holds no younger micro-op. So a vector
+  side that retires each instruction once all its micro-ops have transferred
+  never leaves a group waiting for tags that only the retire of one of its own
+  instructions can free.
 
 Configuration instructions
 --------------------------
@@ -444,8 +469,8 @@ VLEN is 256 bits and ELEN 64. VLMAX = LMUL * VLEN / SEW, with LMUL from
 and vl = 0) when ``avl_form`` is 4 or more, ``vlmul`` is 4, ``vsew`` is above
 3, or LMUL is fractional and SEW is more than LMUL * ELEN.
 
-Otherwise vl is min(AVL, VLMAX), with AVL taken by ``avl_form``: the low 32 bits of the scalar
-operand, all ones, or ``avl_imm``. Form 2 keeps the vl in effect and changes
+Otherwise vl is min(AVL, VLMAX), with AVL taken by ``avl_form``: all 64 bits of the scalar
+operand as an unsigned number, all ones, or ``avl_imm``. Form 2 keeps the vl in effect and changes
 only vtype. The vl in effect is the vl of the youngest older configuration
 instruction, or the trimmed vl after a trim (see Recovery).
 
@@ -471,8 +496,8 @@ When ``rd_valid`` is set, the block also sends the new vl on ``vl_result_*``
 for exactly one cycle, in program order, as the instruction enters the CR
 register. On an empty block that is the cycle after edge t+4 for an
 instruction accepted at edge t. The vl result does not wait for the micro-op
-handover. An instruction that a redirect discards before it reaches the
-rename stage sends no vl result. The integer side accepts a vl result in
+handover. A configuration instruction that a redirect or exception captured
+at edge r discards sends no vl result after cycle r. The integer side accepts a vl result in
 every cycle.
 
 Micro-op format
@@ -499,7 +524,8 @@ Micro-op format
      - j is the instruction's last micro-op
    * - 23
      - ``region_start``
-     - the micro-op is the first of its checkpoint region
+     - the micro-op is the first of its checkpoint region, set on micro-op 0
+       of an instruction with ``mark`` and on no other
    * - 28:24
      - ``region``
      - checkpoint id of the region that holds the micro-op
@@ -552,7 +578,8 @@ A lane transfers at edge n when ``dispatch_valid[i]`` and ``dispatch_ready[i]``
 are both high in cycle n-1. ``dispatch_ready`` is a thermometer code that
 comes from registered occupancy, so the number of accepted lanes is the
 number of leading ones of ``dispatch_valid & dispatch_ready``. It is held low
-while the core domain is in reset, in the first cycle after it, and while the
+while the core domain is in reset, after a core reset until the core's copy of
+the mode bits has been loaded again from the ring (see Resets), and while the
 ``dispatch_hold`` mode bit is set.
 
 The first micro-op of an instruction that is accepted at edge t into an empty
@@ -569,7 +596,12 @@ block relies on these rules, and asserts the third in its RTL:
    instruction, and an instruction carries at most one mark.
 #. A mispredict of any branch that holds id k names k. The dispatch block sends
    exactly one resolution for an id once all its branches have resolved
-   correctly, and a mispredict for the first that does not.
+   correctly, and a mispredict for the first that does not. The resolution
+   may come before, with or after the dispatch of the marked instruction. A
+   branch holds an id again only after the id's earlier region has been
+   retired or discarded in full, so its resolution comes in a later cycle
+   than that retire. No resolution is sent after an exception for an id
+   marked before it.
 #. An id is marked again only when its earlier region has been retired or
    discarded in full. After a mispredict of k, the next vector instruction is
    marked k again while an older branch still holds k; that re-use is legal
@@ -586,7 +618,8 @@ the vl/vtype map, the vtype and vl in effect and the rename log tail return
 to their values before region k's first micro-op was renamed. Micro-ops that
 have already transferred are the vector side's to discard, by ``region``. The
 first micro-op of an older instruction that waits in the block transfers at
-edge r+6 or earlier, so renaming resumes at most 5 cycles after the redirect.
+edge r+6 or earlier when ``uop_ready`` is high from cycle r-1 and the rename
+stage has room for the group, so renaming resumes at most 5 cycles after the redirect.
 A mispredict of a region that has not reached the rename stage discards the
 queue entries from the region's mark onwards and changes no rename state.
 Instructions dispatched in the cycle of the mispredict itself (accepted at
@@ -597,7 +630,9 @@ received up to and including edge r+1.
 An exception at retire (``retire_exception``) first retires ``retire_count``
 micro-ops, then discards every micro-op and instruction that has not retired.
 Micro-ops that transfer at the edge that captures the exception and at the
-next edge belong to the discarded stream. The dispatch block sends no
+next edge belong to the discarded stream. The vector side sends no writeback
+for a micro-op that an exception discards after the cycle of the exception.
+The dispatch block sends no
 instruction in the cycle of an exception or in the two cycles after it.
 The map, the free-list head, the vl/vtype map, and the vtype and vl in effect
 return to their committed values. With ``retire_trim_valid``, the committed vl
@@ -634,9 +669,11 @@ Where requests meet
    * - Case
      - Outcome
    * - Writeback of a tag and its allocation in one cycle
-     - Cannot happen for a live tag: a tag is written back only while its
-       micro-op is in flight. A writeback of a free tag is ignored for the
-       tag's next allocation, which sets it busy.
+     - Cannot happen. A tag freed at retire is allocated again only after its
+       writer's writeback (see Renaming rules), and a discarded micro-op is
+       written back no later than the cycle of its redirect or exception. A
+       writeback of a free tag is ignored for the tag's next allocation,
+       which sets it busy.
    * - A free at retire and an allocation in one cycle
      - The freed tag joins the end of the list at the edge, and is not
        allocated in that cycle.
@@ -665,64 +702,47 @@ The ring carries one packet a cycle on ``ring_clk``. Both the input and the
 output of the node are registered, so a packet passes through it in two ring
 cycles.
 
-Release 1.1 widens the hop count from four bits to eight, so that a request
-can reach past the sixteenth node on a ring of 64 cores or more. The high
-four bits of the count take the top of release 1.0's address field.
+A packet has 32 bits. The hop count ``hops`` has 8 bits in two fields, and
+the register address has 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 44
+   :widths: 12 22 66
 
    * - Bits
-     - Release 1.0
-     - Release 1.1
+     - Field
      - Meaning
    * - 31:28
-     - ``hops``
      - ``hops[3:0]``
-     - nodes to pass before the target
+     - nodes to pass before the target, low bits
    * - 27
-     - ``response``
      - ``response``
      - the packet is a response
    * - 26
      - ``error``
-     - ``error``
      - the request was refused
    * - 25
      - ``write``
-     - ``write``
      - the request writes
    * - 24:21
-     - ``address[8:5]``
      - ``hops[7:4]``
-     -
+     - nodes to pass before the target, high bits
    * - 20:16
-     - ``address[4:0]``
      - ``address``
      - register address
    * - 15:0
      - ``data``
-     - ``data``
      - write data, or read data in a response
 
-A node takes a request when its whole hop count is zero: ``hops`` in release
-1.0, all eight bits of ``hops[7:0]`` in release 1.1. Any other request is
-forwarded with the count reduced by one. In release 1.1 the count is one 8-bit
+A node takes a request when all eight bits of ``hops`` are zero. Any other
+request is forwarded with the count reduced by one. The count is one 8-bit
 number split over the two fields, so hops 16 (bits 31:28 zero, bits 24:21 one)
 leaves the node as hops 15 (bits 31:28 all ones, bits 24:21 zero). Hops 15
 reaches the sixteenth node downstream, and hops 255 the 256th. An answer has
-``response`` set, every hop bit clear, and the read data (the write data for a
-write). Responses and requests for other nodes pass unchanged except for the
-count.
-
-A packet whose bits 24:21 are zero means the same in both releases, and gets
-the same response. Release 1.0 refused a request to an address of 32 or
-above. Release 1.1 reads the same bits as a longer hop count, so on a ring of
-more than 16 nodes such a request is delivered 16 times ``address[8:5]``
-nodes further on, as an access to ``address[4:0]``, and can write another
-core's ``MODE``. A ring master must therefore never send an address above 31.
-Every node on a ring must take the same format.
+``response`` set, every hop bit clear, the request's write bit and address,
+``error`` set only when refused, and the read data (the write data for a
+write). A response passes unchanged when its count is zero, and otherwise
+with the count reduced by one.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +760,9 @@ Every node on a ring must take the same format.
      - ``MODE``
      - read, write
      - bit 0 ``dispatch_hold``, bits 2:1 ``rename_width`` (0 means four
-       micro-ops a cycle, 1 to 3 that many); core register
+       micro-ops a cycle, 1 to 3 that many), bits 15:3 read as zero; core
+       register. A new width applies to rename groups formed after the
+       core's copy changes.
    * - 2
      - ``QUEUE_COUNT``
      - read
@@ -760,18 +782,26 @@ Every node on a ring must take the same format.
    * - 6 to 31
      - none
      - none
-     - answered with ``error`` set (release 1.0 also refused 32 to 511)
+     - answered with ``error`` set
 
 A write to ``ID``, ``STATUS`` or a count register gets a normal response that
 echoes the write data, and changes nothing. Every error response carries
 data zero.
 
-Occupancy counts are sampled in the core domain on request of the ring side,
-one sample every six ring cycles, so a count read can be up to about 90 ns
-old. A ``MODE`` write reaches the core's copy about 22 ns after it is taken.
-After a core reset, ``STATUS`` bit 0 stays set until a fresh count sample
-arrives. After a ring reset alone, the counts read zero for a few ring
-cycles. The ``MODE`` crossing assumes that ``ring_clk`` is at least four
+The node takes a request at the ring edge that captures it from
+``ring_in_data``. Occupancy counts are sampled in the core domain on request
+of the ring side, one sample every six ring cycles. A count read returns the
+count of a core cycle that ended from three ring cycles less three core
+cycles to eight ring cycles less two core cycles (26.7 to 77.8 ns) before its
+request is taken. The core's copy of ``MODE`` takes a write from one ring
+cycle and two core cycles to one ring cycle and three core cycles (12.2 to
+13.3 ns) after the write is taken. After a core reset, ``STATUS`` bit 0 stays
+set until a fresh count sample arrives. After a ring reset alone, a count
+read taken up to eight ring cycles after ``ring_rst_n`` rises returns zero,
+and one taken ten ring cycles or more after the rise returns a sampled count.
+These bounds and those in Resets hold for any phase of the two clocks, and in
+the laid-out block each crossing can add its wire delay of up to 1.0 ns. The
+``MODE`` crossing assumes that ``ring_clk`` is at least four
 times slower than ``core_clk``, which holds in ``func``.
 
 Resets
@@ -785,18 +815,34 @@ low from the second cycle after ``core_rst_n`` falls, and ``uop_valid`` and
 cycles after the pin falls are lost in the reset. While ``core_rst_n`` is low
 and for one cycle after, no core port accepts a transfer: ``dispatch_ready``,
 ``uop_valid`` and ``vl_result_valid`` are low, and writeback, retire and branch
-inputs are ignored. A core reset clears every core register; the queue, the
-pipeline and the rename log are empty and the map is as after reset. The
-ring keeps its ``MODE`` register and refuses accesses to core registers while
-the core domain is in reset.
+inputs are ignored. A core reset clears every core register except the
+core's copy of ``dispatch_hold``, which it sets. The queue, the pipeline and
+the rename log are then empty and the map is as after reset. The ring keeps its ``MODE`` register and
+refuses accesses to core registers while the core domain is in reset.
 
-While ``ring_rst_n`` is low no packet is taken or sent, and the ring registers
-return to zero. A packet that arrives in the first ring cycle after the pin
-rises may be dropped. The core keeps running with its copy of the mode bits.
+After a core reset ``dispatch_ready`` stays low until the ring node has sent
+its ``MODE`` word to the core again, and the core then follows the mode bits
+of that word, so a ``dispatch_hold`` or ``rename_width`` set in ``MODE`` holds
+from the first instruction accepted after the reset. With ``ring_clk``
+running and ``ring_rst_n`` high, the word arrives and ``dispatch_ready`` can
+rise at most 7 ring cycles and 11 core cycles after ``core_rst_n`` rises.
+``ring_clk`` may stop while the core runs, and the core keeps its copy of the
+mode bits. A core reset while ``ring_clk`` is stopped or ``ring_rst_n`` is low
+leaves dispatch closed until the ring runs out of reset and sends its word,
+which then carries the ring's ``MODE`` register (zero after a ring reset).
+
+A packet that arrives in the ring cycle in which ``ring_rst_n`` falls is still
+answered. Packets that arrive from the next ring cycle until the end of the
+ring cycle after the one in which the pin rises are dropped, and the ring
+registers return to zero. The core keeps running with its copy of the mode bits.
 
 At the end of either reset the ring node sends its ``MODE`` word to the core
-once, so the core's copy equals the ring's register a few ring cycles after
-both domains are out of reset. Measured in simulation, a core reset is
-refused by the ring about 30 ns after its pin falls and until up to 80 ns
-after it rises, and the core's copy of the mode bits returns to zero 62 to
-82 ns after the ring reset pin rises.
+once, within the bounds given here. In a core reset the ring refuses accesses to
+core registers that it takes from two ring cycles and three core cycles
+after ``core_rst_n`` falls until two ring cycles and two core cycles after it
+rises. It answers them normally when taken up to one ring cycle and two core
+cycles after the fall, or from eight ring cycles and one core cycle after the
+rise. After a ring reset alone, the core's copy takes the ring's ``MODE`` word
+(zero unless written since) from five ring cycles and two core cycles to
+seven ring cycles and three core cycles (52.2 to 73.3 ns) after
+``ring_rst_n`` rises.

@@ -161,7 +161,7 @@ bits 31:28 and 24:21 of the packet, and the address keeps 5 bits (20:16).
 Packets with bits 24:21 zero behave as in release 1.0. Every node on the
 ring must take the new format, and a ring master must never send an address
 above 31 (the interface and the integration notes, Register ring, and the
-specification, Ring reach in release 1.1).
+specification, Ring node).
 
 Release 1.1 is the tree at commit 5ac1f38, signed off by release run r11.
 

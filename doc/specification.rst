@@ -96,8 +96,9 @@ Units
        committed map, restore from a snapshot or the committed map, one clock
        gate for each entry
    * - ``free_list``
-     - 64 free tags in a circular list of flops, a window of the next eight
-       tags, speculative and committed heads, tail
+     - 64 free tags in a circular list of flops with a held flag for each
+       place, a window of the next eight tags, speculative and committed
+       heads, tail
    * - ``busy_table``
      - a busy bit for each of 96 tags, set on allocation, cleared by four
        registered writeback tags, 16 lookups
@@ -132,12 +133,16 @@ entries (mod 512), at most 128. An entry leaves the queue (the head moves)
 when it is read in QR, because from then on it is tracked by its position in
 the pipeline.
 
-Nine bits are needed because a live region can start far behind the tail. At
-most 128 instructions wait in the queue, about 30 are in the pipeline and at
-most 256 have micro-ops in the rename log, so a live region's first
-instruction is fewer than 512 - 128 positions behind the head. With 8 bits,
-a region that started 328 positions behind the tail would alias into the
-occupied range and leave wrong-path instructions in the queue.
+Nine bits are needed because a region that a redirect can discard may start
+far behind the tail. A redirect gives the positions of the instructions that
+it discards back to the queue (see `Discard range`_), so the positions from
+such a region's start to the tail belong to instructions that have not
+retired. At most 256 of them have micro-ops in the rename log, 20 are in QR,
+the buffer and CR, and 128 wait in the queue, so the region starts at most
+404 positions behind the tail. Every instruction in the block lies within
+156 positions behind the tail, so the range compares below never wrap. With
+8 bits, a region that started 300 positions behind the tail would alias into
+the occupied range.
 
 Each instruction carries its position through QR, QD, the buffer, CR and RN.
 When an instruction with a mark is accepted, the start-position table entry
@@ -146,13 +151,25 @@ of its id takes its position.
 Discard range
 -------------
 
-A redirect of id k names the range of positions from start(k) up to the
-tail. Every instruction whose position lies in that range is discarded,
-wherever it is:
+A redirect of id k acts on region k only while the region is present. It is
+present from the edge that writes its mark to the queue until a correct
+resolution of k is taken, it is discarded, an exception is taken, or its
+first micro-op retires. A resolution taken at the edge that writes the mark
+wins, and a retire given in cycle c takes effect at edge c+2, so a redirect
+captured at that edge or later finds the region gone. A region whose
+resolution came before its mark stays present until its first micro-op
+retires. No redirect of it can come, since its one resolution has been
+sent, and it is gone before its id is given to a branch again.
 
-* In the queue, the tail is set to start(k) if start(k) lies between head and
-  tail, and to the head otherwise (the region has left the queue, so every
-  queued instruction is younger).
+A redirect of a present region names the range of positions from start(k)
+up to the tail. Every instruction whose position lies in that range is
+discarded, wherever it is:
+
+* In the queue, the tail is set to start(k). If start(k) lies between head
+  and tail and is not read in that cycle, the head moves on as usual.
+  Otherwise the region has left the queue, every queued instruction is
+  younger, and the head is set to start(k) as well, so the discarded
+  positions are given out again.
 * In QR, QD, the buffer, CR and RN, each instruction whose position p has
   (p - start(k)) mod 512 < (tail - start(k)) mod 512 is killed.
 
@@ -160,7 +177,8 @@ Instructions that DI captured at the edge that captures the redirect were
 dispatched in the cycle of the mispredict. They are discarded whatever their
 region. If the mark of k is among them, nothing else is discarded, since the
 start-position entry of k is written only when the marked instruction is
-written to the queue.
+written to the queue. A redirect of a region that is not present discards
+these instructions alone and changes no rename state.
 
 If the snapshot of k was taken, the rename state is restored from it.
 Otherwise region k had not reached RN and no rename state changes. An
@@ -185,7 +203,11 @@ is left as it is. An exception loads the committed vtype and vl.
 
 The cracker emits up to four micro-ops a cycle in program order, from one or
 more instructions. A rename group ends before a second mark, so that one
-snapshot a cycle is formed. One configuration instruction may stand anywhere
+snapshot a cycle is formed. It also ends after the last micro-op of an
+instruction of 64 micro-ops. At 96 registers such an instruction can hold
+every free tag until it retires, and a vector side may retire it only once
+all its micro-ops have transferred, so a younger micro-op in the same group
+could wait for tags that never come. One configuration instruction may stand anywhere
 in a group; its new configuration tag is passed to the younger micro-ops of
 the group in RN, as the map bypass does for tags. For each micro-op the
 cracker computes the architectural registers of its four source slots and
@@ -204,6 +226,23 @@ youngest allocation for each register. The busy table is read for each
 source; a source is also ready if its tag matches a registered writeback tag
 in this cycle. RN and OUT compare their source tags with the registered
 writeback tags in every cycle, held or not.
+
+A micro-op may retire before its writeback, so retire can free a tag whose
+writer has not yet been written back. Such a tag joins the end of the free
+list as usual, with the held flag of its place set. The four places after the
+window are registered with the busy bits of their tags, and a held flag is
+cleared once its tag reads as not busy. The window refill stops at a held
+place, so tags still leave the list in order and none is allocated while a
+writeback for its earlier writer can come. A flag is set only for a retired
+writer, whose writeback always comes. The tags of discarded micro-ops return
+by the head restore and are never held, although their busy bits may stay set
+until the next allocation.
+
+The refill reads the held flags of the eight places after the window from a
+register formed a cycle ahead, and the place where the window ends is formed
+again from that register's own start and count. So the refill and the
+one-cycle loop of the rename stage carry only a small priority select more,
+and it meets the window counts before the allocation count picks one of them.
 
 Snapshot
 --------
@@ -329,27 +368,23 @@ by a synchronised toggle. Occupancy counts cross the other way in the same
 way. Each domain's reset state is synchronised into the other. The ring node
 refuses packets for core registers while the core is in reset, and sends its
 mode word once at the end of either reset, so the two copies agree a few
-ring cycles later whatever the toggle's parity was. Crossings are bounded by
+ring cycles later whatever the toggle's parity was. A core reset sets the
+core's copy of ``dispatch_hold``, so dispatch stays closed until that word
+has arrived and the width and hold bits in force are the ring's again. Crossings are bounded by
 ``set_max_delay`` of at most 1.0 ns.
 
-Ring reach in release 1.1
--------------------------
+Ring node
+---------
 
-Release 1.1 widens the ring's hop count to 8 bits, so that a request can
-reach the 256th node downstream on a ring of 64 cores or more. The count is
-split over bits 31:28 (low) and 24:21 (high), and the address keeps bits
-20:16. The change is combinational and lies in ``config_ring`` alone: the
-node's packet registers already hold all 32 bits, so no register is added, the
-scan chains and crossings are as before, and only the D logic of the output
-packet register differs. The ``MODE`` write decode (all hop bits zero,
-address 1) is the same set of packets in both releases, so the logic behind
-``mode``, the toggle and the held word is release 1.0's.
-
-A packet whose bits 24:21 are zero means what it meant in release 1.0. A
-request to an address above 31, which release 1.0 refused, is now a longer
-hop count, so ring masters must never send one (Interface of vector_rename,
-Register ring). The change is made as an ECO on release 1.0's signed-off
-layout, with the patch and its scripts in eco/ring_reach/.
+The ring node registers each 32-bit packet on entry and on exit. Its hop
+count has 8 bits, split over bits 31:28 (low) and 24:21 (high), so that a
+request can reach the 256th node downstream on a ring of 64 cores or more.
+The register address has the five bits 20:16. The node joins the two fields
+into one count and answers a request whose count is zero. A packet with a
+non-zero count leaves with the count less one, written back into both fields.
+The borrow from the low field into the high one is combinational logic in
+front of the output packet register. The ``MODE`` write (count zero, address
+1) loads ``mode`` and, through the toggle and the held word, the core's copy.
 
 Clocks and test
 ---------------

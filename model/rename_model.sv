@@ -77,6 +77,7 @@ package rename_model_pkg;
       int l;
       int lmul_log;
       int l_mem;
+      int wide;
       logic [2:0] vlmul;
       logic [2:0] vsew;
 
@@ -96,6 +97,11 @@ package rename_model_pkg;
       if (l_mem > 3)
         l_mem = 3;
 
+      // wide group of widening and narrowing forms, one register for a fractional LMUL
+      wide = lmul_log + 1;
+      if (wide < 0)
+        wide = 0;
+
       // operand order: 0 vd, 1 vs1, 2 vs2
       has_operand[0] = 1;
       has_operand[1] = 1;
@@ -112,22 +118,22 @@ package rename_model_pkg;
           group_log[2] = l;
         end
         4'd1: begin
-          log_count = l + 1;
-          group_log[0] = l + 1;
+          log_count = wide;
+          group_log[0] = wide;
           group_log[1] = l;
           group_log[2] = l;
         end
         4'd2: begin
-          log_count = l + 1;
-          group_log[0] = l + 1;
+          log_count = wide;
+          group_log[0] = wide;
           group_log[1] = l;
-          group_log[2] = l + 1;
+          group_log[2] = wide;
         end
         4'd3: begin
-          log_count = l + 1;
+          log_count = wide;
           group_log[0] = l;
           group_log[1] = l;
-          group_log[2] = l + 1;
+          group_log[2] = wide;
         end
         4'd4: begin
           log_count = l;
@@ -316,6 +322,7 @@ package rename_model_pkg;
     snapshot snapshots[int];
     bit busy[PHYS_REGS];
     int writeback_cycle[PHYS_REGS];
+    bit writeback_owed[PHYS_REGS];
 
     function new();
       reset();
@@ -354,6 +361,7 @@ package rename_model_pkg;
       for (int t = 0; t < PHYS_REGS; t++) begin
         busy[t] = 0;
         writeback_cycle[t] = NEVER;
+        writeback_owed[t] = 0;
       end
     endfunction
 
@@ -364,7 +372,7 @@ package rename_model_pkg;
       bit illegal;
       int sew;
       int vlmax;
-      longint avl;
+      logic [63:0] avl;
 
       vlmul = ins.vtype_field[2:0];
       vsew = ins.vtype_field[5:3];
@@ -383,14 +391,14 @@ package rename_model_pkg;
       else
         vlmax = (256 / sew) >> (8 - int'(vlmul));
       case (ins.avl_form)
-        3'd0: avl = longint'(ins.scalar[31:0]);
-        3'd1: avl = longint'(vlmax);
-        3'd2: avl = longint'(ins.vl_in_effect);
-        default: avl = longint'(ins.avl_imm);
+        3'd0: avl = ins.scalar;
+        3'd1: avl = 64'(vlmax);
+        3'd2: avl = 64'(ins.vl_in_effect);
+        default: avl = 64'(ins.avl_imm);
       endcase
       if (ins.avl_form == 3'd2)
         ins.new_vl = ins.vl_in_effect;
-      else if (avl < longint'(vlmax))
+      else if (avl < 64'(vlmax))
         ins.new_vl = int'(avl);
       else
         ins.new_vl = vlmax;
@@ -427,12 +435,16 @@ package rename_model_pkg;
     endfunction
 
     // First instruction discarded by a mispredict
+    // Region k can be discarded from its mark's acceptance until its first micro-op retires. A correct resolution
+    // before that retire is not seen here, because a mispredict of the same use of k never follows it.
     function int discard_start(int k, int redirect_edge);
       int start;
 
       start = -1;
       if (mark_seq[k] >= 0 && history.exists(mark_seq[k]))
         start = mark_seq[k];
+      if (start >= 0 && snapshots.exists(start) && log_head > snapshots[start].log_tail)
+        start = -1;
       if (last_accept_edge == redirect_edge)
         if (start < 0 || last_accept_edge_first_seq < start)
           start = last_accept_edge_first_seq;
@@ -672,6 +684,19 @@ package rename_model_pkg;
           end
           else
             tag = free_list[free_head % FREE_SLOTS];
+
+          // A tag freed before its writer's writeback is taken again only from edge c+5 after that writeback in
+          // cycle c. Any other tag is taken at least three cycles after its last writeback, because the vector side
+          // matches the writebacks of the two cycles before a transfer to the new owner.
+          if (writeback_owed[tag] && writeback_cycle[tag] == NEVER)
+            error_text = $sformatf("tag %0d allocated before the writeback of its previous writer", tag);
+          else if (writeback_owed[tag] && writeback_cycle[tag] > transfer_edge - 5)
+            error_text = $sformatf("tag %0d freed before its writeback in cycle %0d and allocated at edge %0d",
+                                   tag, writeback_cycle[tag], transfer_edge);
+          else if (busy[tag] && writeback_cycle[tag] != NEVER && writeback_cycle[tag] > transfer_edge - 3)
+            error_text = $sformatf("tag %0d allocated at edge %0d after its previous writer's writeback in cycle %0d",
+                                   tag, transfer_edge, writeback_cycle[tag]);
+          writeback_owed[tag] = 0;
           free_head++;
           log_table[log_tail % LOG_ENTRIES] = '{dest_valid: 1, destination: destination, new_tag: tag,
                                                 old_tag: map[destination], is_config: 0, config_tag: config_tag,
@@ -719,6 +744,8 @@ package rename_model_pkg;
           committed_map[entry.destination] = entry.new_tag;
           free_list[free_tail % FREE_SLOTS] = entry.old_tag;
           free_tail++;
+          if (busy[entry.old_tag] && writeback_cycle[entry.old_tag] == NEVER)
+            writeback_owed[entry.old_tag] = 1;
           committed_free_head++;
         end
         if (entry.is_config) begin

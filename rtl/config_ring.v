@@ -221,12 +221,14 @@ module config_ring (
 
   wire mode_arrived = core_link_up && mode_toggle_seen != mode_toggle_taken;
 
+  // A core reset sets the hold, so dispatch stays closed until the ring's word arrives again and brings back the
+  // mode bits in force.
   reg       dispatch_hold;
   reg [1:0] rename_width;
 
   always @(posedge core_clock) begin
     if (core_reset) begin
-      dispatch_hold <= 1'b0;
+      dispatch_hold <= 1'b1;
       rename_width <= 2'd0;
     end else if (mode_arrived) begin
       dispatch_hold <= mode_held[0];

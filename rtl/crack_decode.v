@@ -26,6 +26,11 @@ module crack_decode (
   wire [2:0] vlmul = vtype[2:0];
   wire [1:0] group_log = (vill || vlmul[2]) ? 2'd0 : vlmul[1:0];
 
+  // Wide group log, the signed log2 of LMUL plus one, clamped at 0. It is 0 for every fractional vlmul.
+  wire       wide_step = vill || !vlmul[2];
+  wire [2:0] wide = {1'b0, group_log} + {2'b00, wide_step};
+  wire [2:0] step = {2'b00, wide_step};
+
   // Memory group log for each vsew and vlmul, clamped to 0 to 3
   // A fractional vlmul (5 to 7) counts as -3 to -1 here, so that a wider EEW under mf2 still fits one register.
   reg     [63:0] memory_table;
@@ -72,18 +77,18 @@ module crack_decode (
         count_log = group;
       end
       4'd1: begin
-        count_log = group + 3'd1;
-        shift_vs1 = 3'd1;
-        shift_vs2 = 3'd1;
+        count_log = wide;
+        shift_vs1 = step;
+        shift_vs2 = step;
       end
       4'd2: begin
-        count_log = group + 3'd1;
-        shift_vs1 = 3'd1;
+        count_log = wide;
+        shift_vs1 = step;
       end
       4'd3: begin
-        count_log = group + 3'd1;
-        shift_vd = 3'd1;
-        shift_vs1 = 3'd1;
+        count_log = wide;
+        shift_vd = step;
+        shift_vs1 = step;
       end
       4'd4: begin
         count_log = group;

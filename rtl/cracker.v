@@ -130,11 +130,11 @@ module cracker (
     input [7:0]  vtype;
     input [1:0]  avl_form;
     input [4:0]  avl_imm;
-    input [31:0] avl_scalar;
+    input [63:0] avl_scalar;
     input        illegal;
     reg   [3:0]  exponent;
     reg   [8:0]  vlmax;
-    reg   [31:0] avl;
+    reg   [63:0] avl;
     reg   [15:0] above;
     integer      power;
     begin
@@ -142,8 +142,8 @@ module cracker (
       vlmax = 9'd1 << exponent;
       case (avl_form)
         2'd0: avl = avl_scalar;
-        2'd3: avl = {27'd0, avl_imm};
-        default: avl = 32'hffffffff;
+        2'd3: avl = {59'd0, avl_imm};
+        default: avl = {64{1'b1}};
       endcase
 
       // Compares with every possible vlmax in parallel with the exponent, then one select
@@ -153,7 +153,7 @@ module cracker (
 
       if (illegal || avl_form == 2'd2) begin
         config_vl_alone = 9'd0;
-      end else if (avl[31:9] != 23'd0 || above[exponent]) begin
+      end else if (avl[63:9] != 55'd0 || above[exponent]) begin
         config_vl_alone = vlmax;
       end else begin
         config_vl_alone = avl[8:0];
@@ -280,7 +280,7 @@ module cracker (
 
       // vl of a configuration instruction from its own fields, except the keep-vl form, which takes the vl in effect
       wire       keep_vl = instr[AVL_FORM +: 2] == 2'd2 && !instr[ILLEGAL_IN];
-      wire [8:0] own_vl = config_vl_alone(instr[VTYPE +: 8], instr[AVL_FORM +: 2], instr[AVL_IMM +: 5], instr[SCALAR +: 32],
+      wire [8:0] own_vl = config_vl_alone(instr[VTYPE +: 8], instr[AVL_FORM +: 2], instr[AVL_IMM +: 5], instr[SCALAR +: 64],
                                           instr[ILLEGAL_IN]);
 
       assign enter_added[43*age +: 43] = {own_vl, keep_vl, instr[ILLEGAL_IN], decode_chosen, region_in, position};
@@ -419,6 +419,10 @@ module cracker (
   wire [2:0] head_count_log = head_entry[COUNT_LOG +: 3];
   wire [6:0] head_number = {1'b0, head_index};
 
+  // A group that ends an instruction of 64 micro-ops takes nothing younger. At 96 registers that instruction can
+  // hold every free tag until it retires, so a younger micro-op in its group could wait for a tag that never comes.
+  wire head_alone = head_count_log == 3'd6;
+
   // Room after the head micro-op for each possible count, from the registered index before the head is read
   reg [31:0] head_room;
   reg [6:0]  head_last;
@@ -477,6 +481,7 @@ module cracker (
     seen_config = age_config[0];
     for (age_index = 1; age_index < 4; age_index = age_index + 1) begin
       group_include[age_index] = group_include[age_index-1] && head_valid[age_index] && age_fits[age_index]
+                                 && !head_alone
                                  && !(age_mark[age_index] && seen_mark)
                                  && !(age_config[age_index] && seen_config);
       seen_mark = seen_mark || age_mark[age_index];

@@ -1,7 +1,9 @@
 // Circular free list of physical tags in flops, with a window of the next eight tags.
 // The list is held in four banks by position mod 4, so that the window refills four tags and retire appends four
 // tags a cycle with one read and one write port a bank. Renaming takes its tags from the window in order, and a
-// restore moves the head back and refills the window from the list.
+// restore moves the head back and refills the window from the list. A tag freed before its writer's writeback is
+// held in the list until the busy table shows it written, and the refill stops at it, so tags still leave the list
+// in order and none is taken while a writeback for its earlier writer can come.
 module free_list #(
   parameter PHYS_REGS = 96
 ) (
@@ -18,6 +20,9 @@ module free_list #(
   input             restore_snapshot,
   input      [7:0]  restore_head,
   input             restore_committed,
+  input      [3:0]  free_busy,
+  output     [31:0] fetch_tag,
+  input      [3:0]  fetch_busy,
   output reg [7:0]  free_count
 );
 
@@ -32,6 +37,7 @@ module free_list #(
   reg [POINTER_BITS-1:0] tail;
   reg [POINTER_BITS-1:0] committed_head;
   reg [TAG_BITS*ENTRIES-1:0] list;
+  reg [ENTRIES-1:0]      list_held;
   reg [63:0]             window;
 
   wire [POINTER_BITS-1:0] window_span = {{(POINTER_BITS-4){1'b0}}, window_count};
@@ -45,10 +51,11 @@ module free_list #(
   wire [2:0]              taken = rename_fire ? allocate_count : 3'd0;
   wire [POINTER_BITS-1:0] count = tail - head;
   wire [POINTER_BITS-1:0] beyond_window = count - window_span;
-  wire [2:0]              list_fetch = (beyond_window > {{(POINTER_BITS-3){1'b0}}, 3'd4}) ? 3'd4 : beyond_window[2:0];
+  wire [2:0]              list_available = (beyond_window > {{(POINTER_BITS-3){1'b0}}, 3'd4}) ? 3'd4 : beyond_window[2:0];
   wire [POINTER_BITS-1:0] fetch_position = head + window_span;
 
   wire [31:0] bank_tag;
+  wire [ROW_BITS*4-1:0] bank_fetch_row;
   wire [31:0] fetched;
 
   genvar bank;
@@ -58,12 +65,51 @@ module free_list #(
       wire [POINTER_BITS-1:0] position = fetch_position + {{(POINTER_BITS-2){1'b0}}, offset};
       wire [ROW_BITS-1:0]     row = position[ROW_BITS+1:2];
       assign bank_tag[8*bank +: 8] = list[TAG_BITS*(4*row + bank) +: TAG_BITS];
+      assign bank_fetch_row[ROW_BITS*bank +: ROW_BITS] = row;
     end
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_fetched
       wire [1:0] source = fetch_position[1:0] + bank;
       assign fetched[8*bank +: 8] = bank_tag[8*source +: 8];
     end
   endgenerate
+
+  // Held flags of the eight places after the window, registered a cycle ahead. The window's end moves by the
+  // number of tags fetched, so that number picks the flags of this cycle's places.
+  reg [7:0] ahead_held;
+  reg [2:0] ahead_fill;
+  reg [3:0] fetched_held;
+  integer   candidate;
+
+  always @* begin
+    for (candidate = 0; candidate < 4; candidate = candidate + 1) begin
+      fetched_held[candidate] = ahead_held[ahead_fill + candidate[2:0]];
+    end
+  end
+
+  // Fetch stops at the first held tag
+  wire [2:0] fetch_clear = fetched_held[0] ? 3'd0 : fetched_held[1] ? 3'd1 : fetched_held[2] ? 3'd2 :
+                           fetched_held[3] ? 3'd3 : 3'd4;
+
+  // Tags next in line, registered for the busy lookup that releases a held one. Only a place below the tail holds a
+  // tag, and it keeps that tag until it is allocated.
+  reg [31:0]            fetch_tag_q;
+  reg [ROW_BITS*4-1:0]  fetch_row_q;
+  reg [3:0]             fetch_valid_q;
+  integer               fetch_bank;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      fetch_valid_q <= 4'b0000;
+    end else begin
+      for (fetch_bank = 0; fetch_bank < 4; fetch_bank = fetch_bank + 1) begin
+        fetch_valid_q[fetch_bank] <= {1'b0, fetch_bank[1:0] - fetch_position[1:0]} < list_available;
+      end
+    end
+    fetch_tag_q <= bank_tag;
+    fetch_row_q <= bank_fetch_row;
+  end
+
+  assign fetch_tag = fetch_tag_q;
 
   // Window after each possible number of allocations, so that the allocation count only picks one
   reg [319:0] window_option;
@@ -106,6 +152,7 @@ module free_list #(
 
   wire [3:0]  bank_free;
   wire [31:0] bank_free_tag;
+  wire [3:0]  bank_free_held;
   wire [ROW_BITS*4-1:0] bank_free_row;
 
   generate
@@ -113,17 +160,21 @@ module free_list #(
       wire [1:0]              offset = bank[1:0] - tail[1:0];
       wire [POINTER_BITS-1:0] position = tail + {{(POINTER_BITS-2){1'b0}}, offset};
       reg  [7:0]              tag;
+      reg                     held;
       integer                 source;
       always @* begin
         tag = 8'd0;
+        held = 1'b0;
         for (source = 0; source < 4; source = source + 1) begin
           if (free_valid[source] && free_order[2*source +: 2] == offset) begin
             tag = free_tag[8*source +: 8];
+            held = free_busy[source];
           end
         end
       end
       assign bank_free[bank] = {1'b0, offset} < free_number;
       assign bank_free_tag[8*bank +: 8] = tag;
+      assign bank_free_held[bank] = held;
       assign bank_free_row[ROW_BITS*bank +: ROW_BITS] = position[ROW_BITS+1:2];
     end
   endgenerate
@@ -143,6 +194,32 @@ module free_list #(
           end
         end
       end
+    end
+  end
+
+  // Held flags, set by a free and cleared once the busy table shows the writeback
+  reg [ENTRIES-1:0] list_held_next;
+
+  always @* begin
+    list_held_next = list_held;
+    for (row_index = 0; row_index < ROWS; row_index = row_index + 1) begin
+      for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin
+        if (fetch_valid_q[bank_index] && !fetch_busy[bank_index]
+            && {{(32-ROW_BITS){1'b0}}, fetch_row_q[ROW_BITS*bank_index +: ROW_BITS]} == row_index) begin
+          list_held_next[4*row_index + bank_index] = 1'b0;
+        end
+        if (bank_free[bank_index] && {{(32-ROW_BITS){1'b0}}, bank_free_row[ROW_BITS*bank_index +: ROW_BITS]} == row_index) begin
+          list_held_next[4*row_index + bank_index] = bank_free_held[bank_index];
+        end
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset) begin
+      list_held <= {ENTRIES{1'b0}};
+    end else begin
+      list_held <= list_held_next;
     end
   end
 
@@ -181,6 +258,7 @@ module free_list #(
   integer window_index;
   // Window counts after each possible number of allocations, formed before the allocations are known
   reg     [19:0] count_after;
+  reg     [14:0] fill_after;
   reg     [3:0]  left;
   reg     [3:0]  room;
   reg     [2:0]  fill;
@@ -191,8 +269,40 @@ module free_list #(
       left = window_count - option[3:0];
       room = 4'd8 - left;
       fill = (room > 4'd4) ? 3'd4 : room[2:0];
-      fill = (fill < list_fetch) ? fill : list_fetch;
+      fill = (fill < fetch_clear) ? fill : fetch_clear;
+      fill = (fill < list_available) ? fill : list_available;
       count_after[4*option +: 4] = left + {1'b0, fill};
+      fill_after[3*option +: 3] = fill;
+    end
+  end
+
+  // Held flags ahead, at the places after the next cycle's window, which starts where this one ends or at the
+  // restored head. The place where this window ends is formed again from the flags' own registers, to keep the load
+  // off the refill path.
+  reg  [POINTER_BITS-1:0] ahead_start;
+  wire [POINTER_BITS-1:0] window_end = ahead_start + {{(POINTER_BITS-3){1'b0}}, ahead_fill};
+  wire [POINTER_BITS-1:0] ahead_base = restore_committed ? committed_head :
+                                       restore_snapshot ? restore_head[POINTER_BITS-1:0] : window_end;
+  reg  [7:0]              ahead_next;
+  reg  [POINTER_BITS-1:0] ahead_position;
+  integer                 ahead_index;
+
+  always @* begin
+    for (ahead_index = 0; ahead_index < 8; ahead_index = ahead_index + 1) begin
+      ahead_position = ahead_base + ahead_index[POINTER_BITS-1:0];
+      ahead_next[ahead_index] = list_held_next[ahead_position[ROW_BITS+1:0]];
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset) begin
+      ahead_start <= {{(POINTER_BITS-4){1'b0}}, 4'd8};
+      ahead_held <= 8'd0;
+      ahead_fill <= 3'd0;
+    end else begin
+      ahead_start <= ahead_base;
+      ahead_held <= ahead_next;
+      ahead_fill <= (restore_committed || restore_snapshot) ? 3'd0 : fill_after[3*taken +: 3];
     end
   end
 

@@ -116,19 +116,22 @@ module instruction_queue (
     end
   endgenerate
 
-  // Pointers. Entries read in the discard cycle past the region's start are skipped, and the cracker drops them.
+  // Pointers. A discard sets the tail to the region's start, and the head too once the region has left the queue,
+  // so that discarded positions are given out again and a live region never starts 512 positions behind the
+  // tail. Entries read in the discard cycle past the region's start are skipped, and the cracker drops them.
   wire       start_queued = (head <= tail) ? (start_found >= head && start_found < tail)
                                            : (start_found >= head || start_found < tail);
   wire [8:0] start_offset = start_found - head;
   wire       start_read = start_offset < {6'd0, read_count};
-  wire [8:0] head_next = head + {6'd0, read_count};
+  wire       start_behind = kill_valid && !(start_queued && !start_read);
+  wire [8:0] head_next = start_behind ? start_found : head + {6'd0, read_count};
   reg  [8:0] tail_next;
 
   always @* begin
     if (flush) begin
       tail_next = head;
     end else if (kill_valid) begin
-      tail_next = (start_queued && !start_read) ? start_found : head_next;
+      tail_next = start_found;
     end else begin
       tail_next = tail + {6'd0, write_count};
     end

@@ -1,6 +1,7 @@
 // Redirect and exception sequencing.
-// A mispredict of a region that was written to the queue discards the queue positions from the region's start to
-// the tail, and restores the rename state from the checkpoint when the region's first micro-op has been renamed.
+// A mispredict of a region that was written to the queue, and has neither been resolved correctly nor retired its
+// first micro-op, discards the queue positions from the region's start to the tail, and restores the rename state
+// from the checkpoint when the region's first micro-op has been renamed.
 // An exception discards everything and restores the committed state once every retire before it has been applied.
 module recovery_control (
   input            clock,
@@ -14,6 +15,7 @@ module recovery_control (
   input            trim_valid,
   input      [8:0] trim_vl,
   input            retire_idle,
+  input      [2:0] retire_count,
   input      [8:0] start_position,
   input      [8:0] queue_tail,
   input            taken,
@@ -57,7 +59,8 @@ module recovery_control (
     branch_select <= 32'd1 << branch_id;
   end
 
-  // Regions in the block, from the queue write of the mark until resolved correctly or discarded
+  // Regions that a mispredict can discard, from the queue write of the mark until resolved correctly, discarded,
+  // or until the first micro-op has retired
   reg [31:0] present;
   reg [4:0]  latest;
 
@@ -80,6 +83,58 @@ module recovery_control (
 
   wire [31:0] kill_mask = kill_range & present;
 
+  // First micro-op of each region retired, counting the retires registered in this cycle that the log has not
+  // yet received
+  reg [2:0]   retire_count_q;
+  reg [31:0]  renamed;
+  reg [287:0] first_log_index;
+  reg [31:0]  first_retired;
+  reg [8:0]   log_offset;
+  wire [8:0]  log_occupancy = log_tail - log_received_head;
+  integer     retired_id;
+  integer     renamed_id;
+  integer     renamed_lane;
+
+  always @* begin
+    for (retired_id = 0; retired_id < 32; retired_id = retired_id + 1) begin
+      log_offset = first_log_index[9*retired_id +: 9] - log_received_head;
+      first_retired[retired_id] = renamed[retired_id]
+                                  && (log_offset >= log_occupancy || log_offset < {6'd0, retire_count_q});
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset) begin
+      retire_count_q <= 3'd0;
+    end else begin
+      retire_count_q <= retire_count;
+    end
+    if (reset || exception) begin
+      renamed <= 32'd0;
+    end else begin
+      for (renamed_id = 0; renamed_id < 32; renamed_id = renamed_id + 1) begin
+        if (mark_rename && mark_rename_id == renamed_id[4:0]) begin
+          renamed[renamed_id] <= 1'b1;
+        end
+        for (renamed_lane = 0; renamed_lane < 4; renamed_lane = renamed_lane + 1) begin
+          if (mark_write_valid[renamed_lane] && mark_write_id[5*renamed_lane +: 5] == renamed_id[4:0]) begin
+            renamed[renamed_id] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A loop over constant indices: with a computed part-select base, the design as Yosys reads it wrote entry 0 alone
+  integer first_id;
+  always @(posedge clock) begin
+    for (first_id = 0; first_id < 32; first_id = first_id + 1) begin
+      if (mark_rename && mark_rename_id == first_id[4:0]) begin
+        first_log_index[9*first_id +: 9] <= mark_rename_log_index;
+      end
+    end
+  end
+
   integer present_id;
   integer present_lane;
   always @(posedge clock) begin
@@ -87,16 +142,18 @@ module recovery_control (
       present <= 32'd0;
     end else begin
       for (present_id = 0; present_id < 32; present_id = present_id + 1) begin
-        if (kill_mask[present_id]) begin
-          present[present_id] <= 1'b0;
-        end
-        if (branch_valid_q && !branch_mispredict_q && branch_id_q == present_id[4:0]) begin
+        if (kill_mask[present_id] || first_retired[present_id]) begin
           present[present_id] <= 1'b0;
         end
         for (present_lane = 0; present_lane < 4; present_lane = present_lane + 1) begin
           if (mark_write_valid[present_lane] && mark_write_id[5*present_lane +: 5] == present_id[4:0]) begin
             present[present_id] <= 1'b1;
           end
+        end
+
+        // A resolution at the edge of the mark's queue write wins, because it was sent with or before the mark.
+        if (branch_valid_q && !branch_mispredict_q && branch_id_q == present_id[4:0]) begin
+          present[present_id] <= 1'b0;
         end
       end
     end
@@ -167,47 +224,23 @@ module recovery_control (
   // Region liveness for the checkpoint-id assertion. A region counts as live from its mark until it is discarded or
   // until its first micro-op has retired, which never flags a legal reuse of its id.
   reg [31:0]  live;
-  reg [31:0]  renamed;
-  reg [287:0] first_log_index;
-  reg [31:0]  first_retired;
-  reg [8:0]   log_offset;
-  wire [8:0]  log_occupancy = log_tail - log_received_head;
-  integer     retired_id;
   integer     live_id;
   integer     live_lane;
-
-  always @* begin
-    for (retired_id = 0; retired_id < 32; retired_id = retired_id + 1) begin
-      log_offset = first_log_index[9*retired_id +: 9] - log_received_head;
-      first_retired[retired_id] = renamed[retired_id] && log_offset >= log_occupancy;
-    end
-  end
 
   wire [31:0] live_kept = live & ~kill_range & ~first_retired;
 
   always @(posedge clock) begin
     if (reset || exception) begin
       live <= 32'd0;
-      renamed <= 32'd0;
     end else begin
       live <= live_kept;
       for (live_id = 0; live_id < 32; live_id = live_id + 1) begin
-        if (mark_rename && mark_rename_id == live_id[4:0]) begin
-          renamed[live_id] <= 1'b1;
-        end
         for (live_lane = 0; live_lane < 4; live_lane = live_lane + 1) begin
           if (mark_write_valid[live_lane] && mark_write_id[5*live_lane +: 5] == live_id[4:0]) begin
             live[live_id] <= 1'b1;
-            renamed[live_id] <= 1'b0;
           end
         end
       end
-    end
-  end
-
-  always @(posedge clock) begin
-    if (mark_rename) begin
-      first_log_index[9*mark_rename_id +: 9] <= mark_rename_log_index;
     end
   end
 

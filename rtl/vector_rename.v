@@ -300,6 +300,9 @@ module vector_rename #(
   wire [2:0] premark_allocate_count;
   wire [3:0] window_count;
   wire [7:0] snapshot_head;
+  wire [3:0] free_busy;
+  wire [31:0] fetch_tag;
+  wire [3:0] fetch_busy;
 
   free_list #(
     .PHYS_REGS (PHYS_REGS)
@@ -317,6 +320,9 @@ module vector_rename #(
     .restore_snapshot       (restore_snapshot),
     .restore_head           (restore_data[263:256]),
     .restore_committed      (restore_committed),
+    .free_busy              (free_busy),
+    .fetch_tag              (fetch_tag),
+    .fetch_busy             (fetch_busy),
     .free_count             (free_count)
   );
 
@@ -337,6 +343,10 @@ module vector_rename #(
     .writeback_tag_q   (writeback_tag_q),
     .allocate_valid    (allocate_valid),
     .allocate_tag      (window_tag),
+    .free_tag          (free_tag),
+    .free_busy         (free_busy),
+    .fetch_tag         (fetch_tag),
+    .fetch_busy        (fetch_busy),
     .lookup_tag        (read_tag),
     .lookup_busy       (read_busy)
   );
@@ -509,6 +519,7 @@ module vector_rename #(
     .trim_valid            (trim_valid),
     .trim_vl               (trim_vl),
     .retire_idle           (retire_idle),
+    .retire_count          (retire_count),
     .start_position        (start_position),
     .queue_tail            (queue_tail),
     .taken                 (taken),

@@ -246,13 +246,18 @@ module vector_rename_tb;
       return f;
     endfunction
 
+    // One AVL in 16 gets nonzero upper bits, since any such AVL gives vl = VLMAX.
     function fields_t vsetvli(int avl, int vtype, bit rd_valid);
       fields_t f = blank();
+      logic [31:0] upper;
       f.kind = 13;
       f.vtype = vtype;
       f.avl_form = 0;
       f.scalar_valid = 1;
-      f.scalar = {32'(random_word()), 32'(avl)};
+      upper = 0;
+      if (random_range(0, 15) == 0)
+        upper = random_word();
+      f.scalar = {upper, 32'(avl)};
       f.rd = random_range(1, 255);
       f.rd_valid = rd_valid;
       return f;
@@ -321,7 +326,7 @@ module vector_rename_tb;
       else
         f.avl_form = random_range(4, 7);
       if (f.avl_form == 0 && chance(10))
-        f.scalar = random_long();
+        f.scalar[31:0] = random_word();
       return f;
     endfunction
 
@@ -820,6 +825,13 @@ module vector_rename_tb;
   int last_vl_result_cycle;
   int last_vl_result_seq;
   int first_transfer_of_trim;
+  int scalar_avl_configs;
+  int below_vlmax_configs;
+  int wide_avl_configs;
+  int owed_frees;
+  int owed_reuses;
+  int owed_reuse_gap;
+  int owed_writeback_cycle[int];
 
   // Workload generator
   int workload_loop;
@@ -1110,6 +1122,51 @@ module vector_rename_tb;
       wake_item(executing[i], tag);
   endfunction
 
+  // Scalar AVLs of the configuration micro-ops
+  function automatic void note_config(micro_op op);
+    instruction ins;
+    int sew;
+    int vlmax;
+    if (!op.is_config || op.trim || op.config_vtype[8] || !model.history.exists(op.seq))
+      return;
+    ins = model.history[op.seq];
+    if (ins.avl_form != 0)
+      return;
+    sew = 8 << int'(op.config_vtype[5:3]);
+    if (op.config_vtype[2:0] <= 3)
+      vlmax = (256 / sew) << int'(op.config_vtype[2:0]);
+    else
+      vlmax = (256 / sew) >> (8 - int'(op.config_vtype[2:0]));
+    scalar_avl_configs++;
+    if (ins.scalar[63:32] != 0)
+      wide_avl_configs++;
+    else if (ins.scalar < 64'(vlmax))
+      below_vlmax_configs++;
+  endfunction
+
+  // Old tags freed by retire before their writer's writeback, and their next allocation
+  function automatic void note_owed_frees(int first_retired);
+    log_entry_t entry;
+    for (int i = first_retired; i < model.log_head; i++) begin
+      entry = model.log_table[i % LOG_ENTRIES];
+      if (entry.dest_valid && model.writeback_owed[entry.old_tag]) begin
+        owed_frees++;
+        owed_writeback_cycle[entry.old_tag] = NEVER_CYCLE;
+      end
+    end
+  endfunction
+
+  function automatic void note_owed_reuse(micro_op op, int e);
+    int tag;
+    tag = int'(op.dest_tag);
+    if (op.is_config || !op.dest_valid || !owed_writeback_cycle.exists(tag))
+      return;
+    owed_reuses++;
+    if (e - owed_writeback_cycle[tag] < owed_reuse_gap)
+      owed_reuse_gap = e - owed_writeback_cycle[tag];
+    owed_writeback_cycle.delete(tag);
+  endfunction
+
   function automatic void transfer_group(int e);
     micro_op op;
     string error_text;
@@ -1130,6 +1187,8 @@ module vector_rename_tb;
         fail($sformatf("slot %0d micro-op differs (seen/expected):%s; expected %s", slot, difference, op.describe()));
       if (op.is_config && op.rd_valid && !op.trim && model.vl_result_outstanding(op.seq))
         fail($sformatf("configuration micro-op seq %0d transferred before its vl result", op.seq));
+      note_config(op);
+      note_owed_reuse(op, e);
       if (op.trim && first_transfer_of_trim < 0)
         first_transfer_of_trim = e;
       if (by_seq.exists(op.seq) && op.index == 0)
@@ -1226,6 +1285,7 @@ module vector_rename_tb;
     recovery_trim_vl.delete();
     held_valid = 0;
     resume_armed = 0;
+    owed_writeback_cycle.delete();
     workload_step = 0;
     workload_remaining = 0;
   endfunction
@@ -1382,13 +1442,19 @@ module vector_rename_tb;
         if (writeback_valid[p]) begin
           model.writeback(int'(writeback_tag[8 * p +: 8]), e - 1);
           wake(int'(writeback_tag[8 * p +: 8]));
+          if (owed_writeback_cycle.exists(int'(writeback_tag[8 * p +: 8])) &&
+              owed_writeback_cycle[int'(writeback_tag[8 * p +: 8])] == NEVER_CYCLE)
+            owed_writeback_cycle[int'(writeback_tag[8 * p +: 8])] = e - 1;
         end
 
       // retire and exception
       if (retire_count != 0) begin
+        int first_retired;
+        first_retired = model.log_head;
         text = model.retire(int'(retire_count));
         if (text != "")
           fail(text);
+        note_owed_frees(first_retired);
       end
       if (retire_exception) begin
         model.accept_side_exception(retire_trim_valid, int'(retire_trim_vl));
@@ -1674,7 +1740,7 @@ module vector_rename_tb;
         if (!is_resolved(item, cycle))
           break;
         if (retire_early) begin
-          if ((item.entry != null && item.entry.hold_retire) || !old_tag_written(item))
+          if (item.entry != null && item.entry.hold_retire)
             break;
         end
         else if (!is_done(item, cycle))
@@ -1762,15 +1828,6 @@ module vector_rename_tb;
         void'(recent_retire_count.pop_front());
       end
     end
-  endfunction
-
-  // A micro-op retired before its writeback frees its old tag, which must not be waiting for a writeback itself.
-  function automatic bit old_tag_written(flight item);
-    int old_tag;
-    if (!item.op.dest_valid)
-      return 1;
-    old_tag = model.log_table[int'(item.op.log_index)].old_tag;
-    return !model.busy[old_tag] || model.writeback_cycle[old_tag] != NEVER_CYCLE;
   endfunction
 
   // Exception planned once its micro-op has transferred, and the writebacks of the older micro-ops placed around it
@@ -2269,6 +2326,12 @@ module vector_rename_tb;
     last_vl_result_cycle = -1;
     last_vl_result_seq = -1;
     first_transfer_of_trim = -1;
+    scalar_avl_configs = 0;
+    below_vlmax_configs = 0;
+    wide_avl_configs = 0;
+    owed_frees = 0;
+    owed_reuses = 0;
+    owed_reuse_gap = NEVER_CYCLE;
     workload_loop = -1;
     workload_remaining = 0;
     workload_step = 0;

@@ -1728,7 +1728,11 @@
 
   task automatic test_early_retire();
     int trial;
+    int frees_before;
+    int reuses_before;
 
+    frees_before = owed_frees;
+    reuses_before = owed_reuses;
     ready_mode = READY_HIGH;
     latency_min = 1;
     latency_max = 2;
@@ -1766,6 +1770,10 @@
              watched_ready);
     if (watched_busy == 0 || watched_ready == 0)
       fail("bench: early retire presented no busy or no ready source of a retired destination");
+    $display("early retire: %0d retires freed a tag before its writer's writeback, %0d such tags renamed again",
+             owed_frees - frees_before, owed_reuses - reuses_before);
+    if (owed_frees == frees_before || owed_reuses == reuses_before)
+      fail("bench: early retire renamed no tag that a retire freed before its writer's writeback");
   endtask
 
   // Core reset alone in mid-traffic (R8, R13)
@@ -2400,9 +2408,19 @@
     latency_min = 1;
     latency_max = 5;
     dispatch_percent = 85;
-    wait_edges(9000);
+
+    // Stretches that retire at transfer, so that a retire can free a tag before its writer's writeback
+    for (int stretch = 0; stretch < 30; stretch++) begin
+      retire_early = chance(50);
+      wait_edges(300);
+    end
+    retire_early = 0;
     $display("random: %0d micro-ops, %0d mispredicts, %0d exceptions (%0d trims)", transfers, mispredicts, exceptions,
              trims);
+    if (below_vlmax_configs == 0 || wide_avl_configs == 0)
+      fail("bench: random gave no scalar AVL below VLMAX or none of 2^32 or more");
+    if (owed_frees == 0 || owed_reuses == 0)
+      fail("bench: random renamed no tag that a retire freed before its writer's writeback");
   endtask
 
   // Live id marked again
@@ -2471,6 +2489,14 @@
              test_name, transfers, transfer_groups, accepted_total, retired_total, vl_results);
     $display("%s: %0d mispredicts, %0d exceptions, %0d trims, %0d errors", test_name, mispredicts, exceptions, trims,
              errors);
+    $display("%s: %0d configuration micro-ops with a scalar AVL, %0d below VLMAX, %0d of 2^32 or more", test_name,
+             scalar_avl_configs, below_vlmax_configs, wide_avl_configs);
+    if (owed_reuses > 0)
+      $display("%s: %0d retires freed a tag before its writer's writeback, %0d such tags renamed again, %s %0d",
+               test_name, owed_frees, owed_reuses, "edges from that writeback to the new owner's transfer at least",
+               owed_reuse_gap);
+    else
+      $display("%s: %0d retires freed a tag before its writer's writeback, none renamed again", test_name, owed_frees);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2484,7 +2510,9 @@
   typedef enum int {
     PHASE_NONE, PHASE_WORKLOAD, PHASE_LATENCY, PHASE_RECOVERY, PHASE_CHECKPOINT_IDS, PHASE_WRITEBACK_WINDOW,
     PHASE_CONFIG, PHASE_QUEUE_ALIAS, PHASE_CRACKING, PHASE_TRIM, PHASE_RESET_CORE, PHASE_RESET_RING, PHASE_RANDOM,
-    PHASE_REUSE_LIVE_ID, PHASE_EARLY_RETIRE, PHASE_RING_HOPS, PHASE_RING_REPLAY, PHASE_RING_RESET_HOPS
+    PHASE_REUSE_LIVE_ID, PHASE_EARLY_RETIRE, PHASE_RING_HOPS, PHASE_RING_REPLAY, PHASE_RING_RESET_HOPS,
+    PHASE_LATE_WRITEBACK, PHASE_WHOLE_RETIRE, PHASE_OLD_REGION_MISPREDICT, PHASE_EARLY_RESOLUTION,
+    PHASE_WIDEN_FRACTIONAL, PHASE_AVL_64BIT, PHASE_MODE_OVER_CORE_RESET
   } phase_t;
   phase_t running_phase = PHASE_NONE;
 
@@ -2507,6 +2535,13 @@
       "ring_hops": return PHASE_RING_HOPS;
       "ring_replay": return PHASE_RING_REPLAY;
       "ring_reset_hops": return PHASE_RING_RESET_HOPS;
+      "late_writeback": return PHASE_LATE_WRITEBACK;
+      "whole_retire": return PHASE_WHOLE_RETIRE;
+      "old_region_mispredict": return PHASE_OLD_REGION_MISPREDICT;
+      "early_resolution": return PHASE_EARLY_RESOLUTION;
+      "widen_fractional": return PHASE_WIDEN_FRACTIONAL;
+      "avl_64bit": return PHASE_AVL_64BIT;
+      "mode_over_core_reset": return PHASE_MODE_OVER_CORE_RESET;
       default: return PHASE_NONE;
     endcase
   endfunction
@@ -2632,6 +2667,10 @@
     test_ring_reset_hops();
     running_phase = PHASE_NONE;
   end
+
+  `include "free_list_tests.svh"
+  `include "region_recovery_tests.svh"
+  `include "widen_avl_mode_tests.svh"
 
   always @(edge_done)
     if (finish_requested) begin

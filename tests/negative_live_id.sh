@@ -9,7 +9,7 @@ mkdir -p $build
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 # The run is short, so the bench is built without C++ optimisation
-verilator --binary --timing -Wno-fatal -Itb --top-module vector_rename_tb -Mdir $build -o negative -j 4 \
+verilator --binary --timing -Wno-fatal -Itb -Itests/cases --top-module vector_rename_tb -Mdir $build -o negative -j 4 \
   -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
   $bench $rtl rtl/macro_models/*.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   > $build/build.log 2>&1

@@ -11,7 +11,7 @@ if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then
   echo "negative_unknown_bits: FAIL, iverilog or vvp not found"
   exit 1
 fi
-if ! iverilog -g2012 -Itb -s unknown_uop_field -o $build/case.vvp tests/cases/unknown_uop_field.sv \
+if ! iverilog -g2012 -Itb -Itests/cases -s unknown_uop_field -o $build/case.vvp tests/cases/unknown_uop_field.sv \
     > $build/compile.log 2>&1; then
   echo "negative_unknown_bits: FAIL, the case did not compile (see $build/compile.log)"
   exit 1

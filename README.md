@@ -60,13 +60,12 @@ installed tools and the ASAP7 platform, and calls the test command:
 
     make -j 8 ci
 
-It runs `signoff run signoff/vector_rename.toml --only lock,design,bench,coverage,mutants`
-and the same checks on release 1.1's patched copy, the ECO tools on inputs
-made to stop them, the RTL assertion on a live checkpoint id, the bench's
-unknown-bit check in Icarus, the flow through global placement with its
-constraint, macro and supply checks, the floorplan and scan check, and
-`signoff run --early` on the placed database. On a clean clone of 5ac1f38 it
-passed in 16 min 21 s beside release run r11, against an aim of 20 minutes.
+It runs `signoff run signoff/vector_rename.toml --only lock,design,bench,coverage,mutants`,
+the RTL assertion on a live checkpoint id, the bench's unknown-bit check in
+Icarus, the four-state reset check, the flow through global placement with
+its constraint, macro and supply checks, the floorplan and scan check, each
+of those two on an input made to fail it, and `signoff run --early` on the
+placed database.
 
 | Target | What it does |
 |---|---|
@@ -78,11 +77,15 @@ passed in 16 min 21 s beside release run r11, against an aim of 20 minutes.
 | `make own-checks`, `make own-checks-bad` | the own scripts (scan shift, four-state reset, floorplan, clock report, cell mix), and each on an input made to fail it |
 | `make own-ir-bumps`, `make own-ir-spec-macros` | the drop fed from bumps, at sign-off's power and with each macro at the specification's power alone |
 | `make picture`, `make unit-size` | the layout picture of the ECO database, and cells and area by unit |
-| `make eco-ring-reach`, `make signoff-ring-reach` | release 1.1's ECO with its views, and its whole run |
 
 Every stage keeps its database and runs again only when the content of its
 inputs changes. Build results go to build/, which may be a link to a cache
 folder. A detailed route takes about 70 minutes and 32 GB on eight threads.
+
+The ECOs of releases 1.1 and 1.2 (eco/ring_reach/ and eco/mirror_pins/, with
+their configurations in signoff/ and their views in views/ring_reach/) stay in
+the tree outside the build and CI. They run at commit d9ff281, whose Makefile
+includes them and whose rtl/ is release 1.0's.
 
 ## Releases
 
