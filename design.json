@@ -62,12 +62,12 @@
       "+test=workload",
       "+test=latency",
       "+test=recovery,old_region_mispredict",
-      "+test=checkpoint_ids,early_resolution",
+      "+test=checkpoint_ids,early_resolution,nested_mispredict",
       "+test=writeback_window",
       "+test=config,avl_64bit",
       "+test=queue_alias",
       "+test=cracking,widen_fractional",
-      "+test=trim,early_retire,late_writeback,whole_retire",
+      "+test=trim,early_retire,late_writeback,whole_retire,held_tags",
       "+test=reset_core,mode_over_core_reset",
       "+test=reset_ring,ring_hops,ring_replay,ring_reset_hops",
       "+test=random +seed=1"

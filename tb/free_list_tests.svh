@@ -265,6 +265,130 @@
     dispatch_lanes_min = 1;
   endtask
 
+  // Held tags in a row
+  // Writers of v1 and up retire with their writebacks held, and second writers of the same registers retire at once,
+  // so that the first writers' tags join the free list held, in a row from the given place. Writers of v23 to v31
+  // then take every free tag ahead of the row, and the next ones wait for the held tags. The held writebacks are sent
+  // one at a time, a few cycles apart, in list order or shuffled. The model checks that no held tag is renamed before
+  // its writeback and that tags still leave the list in order.
+  task automatic held_tags_trial(int place, int count, bit shuffled, int gap);
+    dispatch_entry first_writers[$];
+    dispatch_entry owners[$];
+    int order[$];
+    int pad;
+    int row_start;
+    int tag;
+    int swap;
+    int start;
+    int last_writeback;
+    int last_transfer;
+    string order_text;
+    flight item;
+
+    ready_mode = READY_HIGH;
+    latency_min = 1;
+    latency_max = 1;
+    writeback_percent = 100;
+    wait_retired(2000);
+    retire_enable = 0;
+    retire_whole = 0;
+
+    // writers that move the list head, so that the row starts at the given place
+    pad = ((place - count - model.free_head) % rename_model_pkg::FREE_SLOTS + rename_model_pkg::FREE_SLOTS) %
+          rename_model_pkg::FREE_SLOTS;
+    for (int i = 0; i < pad; i++)
+      void'(push(arith_vv(23 + i % 9, 0, 0, 0), 0));
+    retire_until_empty(600, 1, "held tags, writers ahead of the row");
+    row_start = model.free_head + count + rename_model_pkg::FREE_SLOTS;
+
+    // first writers, written back late, and second writers
+    for (int i = 0; i < count; i++) begin
+      first_writers.push_back(push(arith_vv(1 + i, 0, 0, 0), 0));
+      first_writers[i].hold_writeback = 1;
+    end
+    for (int i = 0; i < count; i++)
+      void'(push(arith_vv(1 + i, 0, 0, 0), 0));
+    retire_until_empty(600, 0, "held tags, first and second writers");
+    for (int i = 0; i < count; i++) begin
+      tag = first_writers[i].first_dest_tag;
+      item = find_flight(first_writers[i]);
+      if (item == null || item.written || model.free_list[(row_start + i) % rename_model_pkg::FREE_SLOTS] != tag ||
+          !model.writeback_owed[tag]) begin
+        fail($sformatf("bench: held tags: tag %0d of the first writer of v%0d is not held at place %0d", tag, 1 + i,
+                       (row_start + i) % rename_model_pkg::FREE_SLOTS));
+        return;
+      end
+    end
+
+    // Writers take the free tags ahead of the row. Each new owner is followed by three stores, so that a rename group
+    // holds at most one of them and waits for one held tag alone.
+    for (int i = 0; i < rename_model_pkg::FREE_SLOTS - count; i++)
+      void'(push(arith_vv(23 + i % 9, 0, 0, 0), 0));
+    for (int i = 0; i < count + 8; i++) begin
+      owners.push_back(push(arith_vv(23 + i % 9, 0, 0, 0), 0));
+      for (int j = 0; j < 3; j++)
+        void'(push(store_unit(j, 2), 0));
+    end
+    start = edge_count;
+    while (model.free_head < row_start - 3 && edge_count - start < 300)
+      retire_step();
+    repeat (12)
+      retire_step();
+    if (model.free_head > row_start || model.free_head < row_start - 3)
+      fail($sformatf("held tags: before the held writebacks, renaming stopped at place %0d, the held row starts at %0d",
+                     model.free_head % rename_model_pkg::FREE_SLOTS, row_start % rename_model_pkg::FREE_SLOTS));
+
+    // held writebacks one at a time
+    for (int i = 0; i < count; i++)
+      order.push_back(i);
+    if (shuffled)
+      for (int i = count - 1; i > 0; i--) begin
+        int other;
+        other = random_range(0, i);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+    foreach (order[i]) begin
+      item = find_flight(first_writers[order[i]]);
+      if (item != null)
+        item.hold_writeback = 0;
+      last_writeback = edge_count;
+      for (int g = 0; g < gap; g++)
+        retire_step();
+    end
+
+    // every new owner transfers soon after the last writeback
+    start = edge_count;
+    while (owners[owners.size() - 1].first_transfer_edge < 0 && edge_count - start < 60)
+      retire_step();
+    last_transfer = owners[owners.size() - 1].first_transfer_edge;
+    if (last_transfer < 0 || last_transfer > last_writeback + 30)
+      fail($sformatf("held tags: the last new owner transferred at edge %0d, last held writeback released in cycle %0d",
+                     last_transfer, last_writeback));
+    order_text = shuffled ? "shuffled" : "in list order";
+    $display("held tags: %0d held at places %0d to %0d, released %s %0d cycles apart, last new owner %0d edges later",
+             count, row_start % rename_model_pkg::FREE_SLOTS, (row_start + count - 1) % rename_model_pkg::FREE_SLOTS,
+             order_text, gap, last_transfer - last_writeback);
+    retire_until_empty(600, 1, "held tags, new owners");
+    retire_enable = 1;
+  endtask
+
+  // Rows that cover every place of the list, and a shuffled row
+  task automatic test_held_tags();
+    void'(push(vsetvli(8, vtype_code(0, 2, 1, 1), 0), 0));
+    for (int place = 0; place < 63 && !finish_requested; place += 21)
+      held_tags_trial(place, 22, 0, 6);
+    if (!finish_requested)
+      held_tags_trial(10, 16, 1, 4);
+  endtask
+
+  always begin
+    wait (running_phase == PHASE_HELD_TAGS);
+    test_held_tags();
+    running_phase = PHASE_NONE;
+  end
+
   always begin
     wait (running_phase == PHASE_LATE_WRITEBACK);
     test_late_writeback();

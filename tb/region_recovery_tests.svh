@@ -227,6 +227,100 @@
     $display("early resolution: %0d ids resolved 0 to 3 cycles before their mark, then mispredicted at reuse", trial);
   endtask
 
+  // Region A and the younger region B are renamed and left unresolved. B mispredicts, which moves the log tail back
+  // to B's first micro-op, and A mispredicts the given number of cycles after B's redirect. A has not retired, so it
+  // is discarded whole and the state before its first micro-op comes back. With a second region, an instruction
+  // marked after B's discard is on its way when A mispredicts.
+  int nested_gap_count[int];
+
+  task automatic nested_mispredict_trial(int delay, int size, bit second_region);
+    dispatch_entry older;
+    dispatch_entry younger;
+    dispatch_entry entry;
+    int expected_log;
+    int recovery_before;
+    int younger_edge;
+    logic [89:0] data;
+
+    ready_mode = READY_HIGH;
+    wait_retired(2000);
+    expected_log = model.log_tail;
+
+    // regions A and B
+    older = push(arith_vv(1, 2, 3, 0), 1);
+    older.region.hold_resolution = 1;
+    for (int i = 1; i < size; i++)
+      void'(push(arith_vx(1 + i, 9, 0), 0));
+    younger = push(arith_vv(10, 1, 2, 0), 1);
+    younger.region.hold_resolution = 1;
+    for (int i = 1; i < size; i++)
+      void'(push(arith_vx(10 + i, 1, 0), 0));
+    wait_drained(500);
+    if (older.first_transfer_edge < 0 || younger.first_transfer_edge < 0) begin
+      fail($sformatf("bench: nested mispredict: regions of ids %0d and %0d were not renamed", older.region.id,
+                     younger.region.id));
+      return;
+    end
+
+    // B mispredicts, then A
+    recovery_before = last_recovery_edge;
+    request_mispredict(younger.region, 0);
+    wait_discarded(younger.region, 200);
+    while (last_recovery_edge == recovery_before)
+      wait_edges(1);
+    younger_edge = last_recovery_edge;
+    if (second_region) begin
+      entry = push(arith_vv(20, 1, 2, 0), 1);
+      entry.region.hold_resolution = 1;
+    end
+    while (edge_count < younger_edge + delay - 2)
+      wait_edges(1);
+    recovery_before = last_recovery_edge;
+    request_mispredict(older.region, 0);
+    wait_discarded(older.region, 200);
+    while (last_recovery_edge == recovery_before)
+      wait_edges(1);
+    nested_gap_count[last_recovery_edge - younger_edge]++;
+
+    // the correct path continues at A's first log entry
+    entry = push(arith_vv(4, 5, 6, 0), 0);
+    void'(push(arith_vx(5, 4, 0), 0));
+    for (int i = 0; i < 100 && entry.first_transfer_edge < 0; i++)
+      wait_edges(1);
+    data = seen_uop_data[89:0];
+    if (entry.first_transfer_edge < 0)
+      fail($sformatf("nested mispredict: nothing transferred after the mispredict of id %0d", older.region.id));
+    else if (int'(data[36:29]) != expected_log % 256)
+      fail($sformatf("nested mispredict: id %0d mispredicted %0d edges after id %0d, next log_index %0d, expected %0d",
+                     older.region.id, last_recovery_edge - younger_edge, younger.region.id, data[36:29],
+                     expected_log % 256));
+    wait_retired(2000);
+  endtask
+
+  task automatic test_nested_mispredict();
+    int trials;
+
+    latency_min = 1;
+    latency_max = 2;
+    mispredict_percent = 0;
+    void'(push(vsetvli(8, vtype_code(0, 2, 1, 1), 0), 1));
+    trials = 0;
+
+    // every id as region A, mispredicted while B is restored and after renaming has resumed
+    for (int pass = 0; pass < 2; pass++)
+      for (int trial = 0; trial < 32; trial++) begin
+        if (pass == 0)
+          nested_mispredict_trial(1 + trial % 4, 1 + trial % 3, 0);
+        else
+          nested_mispredict_trial(5 + trial % 4, 1 + trial % 3, trial % 2);
+        trials++;
+      end
+    foreach (nested_gap_count[gap])
+      $display("nested mispredict: %0d older regions mispredicted %0d edges after a younger one", nested_gap_count[gap],
+               gap);
+    $display("nested mispredict: %0d trials", trials);
+  endtask
+
   always begin
     wait (running_phase == PHASE_OLD_REGION_MISPREDICT);
     test_old_region_mispredict();
@@ -236,5 +330,11 @@
   always begin
     wait (running_phase == PHASE_EARLY_RESOLUTION);
     test_early_resolution();
+    running_phase = PHASE_NONE;
+  end
+
+  always begin
+    wait (running_phase == PHASE_NESTED_MISPREDICT);
+    test_nested_mispredict();
     running_phase = PHASE_NONE;
   end
