@@ -1031,7 +1031,7 @@ What stays open
   blocks also break are not judged. The kit has no LVS deck, so the layout
   was traced from metal and vias to the cells' pins, with the macros as their
   LEF pins.
-- The block is 85,248 cells after synthesis, against the plan's estimate of
+- The block is 92,199 cells after synthesis in run r13, against the plan's estimate of
   50,000 (Specification of vector_rename, Size by unit).
 - Four mutants survive, within the bars. The design review (rows R28 and
   R29) and the run records give each one's examination.

@@ -3,11 +3,14 @@ Releases of vector_rename
 
 A release of ``vector_rename`` is one commit of this repository that a
 release run has signed off. A release run is the whole sign-off target with
-``SIGNOFF_FLAGS=--release`` in a fresh clone. With that flag ``signoff``
-applies its release bars, under which nothing may stay open. Release 1.0 is
-the block built from the frozen RTL. Release 1.1 is an ECO on release 1.0's
-signed-off database, and one checkout builds both: ``make signoff`` builds
-release 1.0, and ``make signoff-ring-reach`` builds release 1.1 on top of it.
+``SIGNOFF_FLAGS=--release``. With that flag ``signoff`` applies its release
+bars, under which nothing may stay open. Release 1.0 is the block built from
+the frozen RTL, and release 1.1 an ECO on its signed-off database. Release
+2.0 is the block laid out again from RTL that holds release 1.1's ring change
+and the mends of seven faults at the ports. A checkout of the tree now builds
+release 2.0 with ``make signoff``. Releases 1.0 and 1.1 are built at their
+own commits, and the ECO scripts of releases 1.1 and 1.2 run at commit
+d9ff281.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +32,19 @@ release 1.0, and ``make signoff-ring-reach`` builds release 1.1 on top of it.
        release 1.0's database
      - r11, ``make signoff-ring-reach``
      - SIGNOFF PASS, 32 checks
+   * - 1.2
+     - d9ff281
+     - pins moved for mirrored placement, as a metal-only ECO on release
+       1.1's database
+     - none
+     - not built
+   * - 2.0
+     - 7c6272e (RTL and flow)
+     - a new layout of RTL with the ring change and seven mends at the ports
+     - r13, ``make signoff``
+     - sign-off not ended
 
-What stays open in both releases is listed in the README under Open items.
+What stays open is listed in the README under Open items.
 
 Release 1.0
 -----------
@@ -314,3 +328,37 @@ corner spacing violation between two nets that it had both routed, which
 the route's script cannot release. No view, GDS or sign-off run of release
 1.2 exists, and the orientation check has not run on a release 1.2
 abstract.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block laid out again from its RTL, with the same flow,
+constraints, floorplan and limits as release 1.0. The RTL holds release 1.1's
+ring format (an 8-bit hop count in bits 31:28 and 24:21, and a 5-bit
+address) and mends seven faults that the earlier releases show at their
+ports:
+
+- A tag freed at retire before its writer's writeback is held in the free
+  list until that writeback arrives, so a late writeback can no longer make
+  the tag's next owner ready.
+- A rename group that ends an instruction of 64 micro-ops takes nothing
+  younger, so a vector side that retires whole instructions cannot stall the
+  block at 96 registers.
+- Widening and narrowing instructions under a fractional LMUL crack to one
+  micro-op, which writes the destination alone.
+- vsetvl compares all 64 bits of the scalar AVL.
+- A redirect gives the queue positions of what it discards back to the
+  queue, so a region that can be discarded never starts 512 positions behind
+  the tail, however many younger regions were discarded.
+- A region stops being discardable at its correct resolution, even one that
+  comes with or before its mark, and at the retire of its first micro-op,
+  so a reused id can no longer restore a stale snapshot.
+- A core reset keeps dispatch closed until the ring has resent its ``MODE``
+  word, so ``dispatch_hold`` and ``rename_width`` hold over a core reset.
+
+The Interface, the Specification and the reference model state the mended
+rules, and the bench has a run for each fault that fails on the earlier RTL.
+The synthesis grows to 92,199 cells (r13), most of the growth in
+``recovery_control`` (the first log index of each region), ``free_list``
+and ``busy_table`` (the held flags and their lookups). The ECO scripts and patches of releases 1.1 and 1.2 stay under
+eco/, outside the build and CI, and run at commit d9ff281.

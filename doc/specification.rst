@@ -8,8 +8,8 @@ block, queues them, cracks each into one micro-op per register of its group,
 renames the 32 architectural vector registers onto 96 physical registers,
 and sends four renamed micro-ops a cycle to the vector issue queues. A
 mispredicted branch restores the rename state from one of 32 checkpoints. The
-block is flat, in ASAP7, at 900 MHz (1.111 ns) on ``core_clk``, with 85,248
-cells after synthesis and 22 SRAM macros (see `Size by unit`_).
+block is flat, in ASAP7, at 900 MHz (1.111 ns) on ``core_clk``, with 92,199
+cells after synthesis in run r13 and 22 SRAM macros (see `Size by unit`_).
 
 What is visible at the ports is specified in the interface document
 (Interface of vector_rename). This document gives the organisation behind it:
@@ -518,22 +518,22 @@ derate, so a stage launched from a macro keeps about 740 ps.
 ``PHYS_REGS`` is 96, the lowest value that the plan allows. The plan sets it
 after the first synthesis to bring the design nearest its estimated size. At
 160 the synthesised netlist held 92,663 cells and at 96 it held 84,367, so
-the cell count stays well above the estimate at any allowed value. The frozen
-RTL synthesises to 85,248 cells (`Size by unit`_). At 96 the free list holds
+the cell count stays well above the estimate at any allowed value. The
+RTL synthesises to 92,199 cells in run r13 (`Size by unit`_). At 96 the free list holds
 64 tags, which still sustains four micro-ops a cycle in the workload run.
 
 Size by unit
 ------------
 
-The frozen RTL synthesises to 85,248 standard cells of 9,414 um2 and the 22
-macros of 2,401 um2 (run r06). The table shares them out by unit. It comes
-from a synthesis of the frozen RTL (commit 3c5b2ae) by scripts/unit_size.tcl,
-``make unit-size``, run at commit 780a871. The script runs the flow's
+The RTL of commit 7c6272e synthesises to 92,199 standard cells of 10,224.7
+um2 and the 22 macros of 2,400.7 um2 (run r13). The table shares them out by
+unit. It comes from scripts/unit_size.tcl, ``make unit-size``, run at the
+same commit. The script runs the flow's
 synthesis twice. The first run keeps the hierarchy, so each module is mapped
 alone. The second flattens as the flow does, which keeps the flow's flops and
 the constants and unused outputs that it removes across units, and then maps
-the logic of one unit at a time. That run gives 91,761 cells, 7.6% more than
-the flow's single mapping, and the first gives 101,275, so the figures below
+the logic of one unit at a time. That run gives 99,722 cells, 8.2% more than
+the flow's single mapping, and the first gives 108,628, so the figures below
 are shares of the block rather than exact counts.
 
 .. list-table::
@@ -547,59 +547,59 @@ are shares of the block rather than exact counts.
      - Cells, hierarchy kept
      - Macros
    * - ``cracker``
-     - 36,269
-     - 4,003.6
+     - 36,726
+     - 4,046.4
      - 3,455
-     - 37,998
+     - 38,356
      -
    * - ``map_table``
-     - 14,002
-     - 1,404.0
+     - 13,982
+     - 1,403.9
      - 450
      - 16,988
      -
    * - ``rename_stage``
-     - 10,209
-     - 1,190.4
+     - 9,371
+     - 1,181.9
      - 1,321
      - 10,518
      -
    * - ``rename_log``
-     - 8,397
-     - 935.0
-     - 977
+     - 8,660
+     - 961.7
+     - 991
      - 12,508
      - 4
-   * - ``instruction_queue``
-     - 6,032
-     - 610.8
-     - 344
-     - 6,495
-     - 12
    * - ``free_list``
-     - 4,959
-     - 565.4
-     - 544
-     - 4,926
+     - 6,628
+     - 733.3
+     - 673
+     - 6,609
      -
+   * - ``recovery_control``
+     - 6,107
+     - 690.0
+     - 411
+     - 5,450
+     -
+   * - ``instruction_queue``
+     - 6,066
+     - 615.7
+     - 344
+     - 6,413
+     - 12
    * - ``busy_table``
-     - 4,253
-     - 427.5
+     - 5,651
+     - 566.5
      - 132
-     - 4,908
+     - 5,929
      -
    * - ``checkpoint_store``
-     - 2,903
-     - 357.7
+     - 2,945
+     - 358.8
      - 557
      - 3,551
      - 6
-   * - ``recovery_control``
-     - 1,154
-     - 131.4
-     - 89
-     - 1,072
-     -
    * - ``dispatch_input``
      - 713
      - 177.2
@@ -607,14 +607,14 @@ are shares of the block rather than exact counts.
      - 1,259
      -
    * - ``config_ring``
-     - 625
-     - 82.4
+     - 616
+     - 82.6
      - 145
-     - 626
+     - 621
      -
    * - ``config_rename``
-     - 323
-     - 39.0
+     - 335
+     - 38.9
      - 44
      - 380
      -
@@ -643,35 +643,36 @@ are shares of the block rather than exact counts.
      - 40
      -
    * - Total
-     - 91,761
-     - 10,030.5
-     - 8,618
-     - 101,275
+     - 99,722
+     - 10,963.0
+     - 9,083
+     - 108,628
      - 22
    * - Flow, one mapping
-     - 85,248
-     - 9,413.6
-     - 8,618
+     - 92,199
+     - 10,224.7
+     - 9,083
      -
      - 22
 
 The plan's estimate came before the RTL, and the table shows where the RTL
-needs more. Flops, inverters, buffers and tie cells make up 26,559 of the
-flow's 85,248 cells, and the other 58,689 are logic gates. Three things
+needs more. Flops, inverters, buffers and tie cells make up 27,694 of the
+flow's 92,199 cells, and the other 64,505 are logic gates. Three things
 explain most of the difference.
 
-The first is storage in flops. The block holds 8,618 flops, and most of them
+The first is storage in flops. The block holds 9,083 flops, and most of them
 bring cells of their own. The only flop with a scan twin that we may use,
-DFFHQNx1, gives its output inverted, so 5,040 inverters follow a flop. ASAP7
+DFFHQNx1, gives its output inverted, so 4,527 inverters follow a flop. ASAP7
 has no flop with an enable, so a register that holds its value has a select
 in front of every bit. The largest registers are the cracker's instruction
 buffer (1,992 flops, 12 entries of 166 bits), the 64-bit scalar operand of
 each lane, which the buffer, CR, RN and OUT carry (1,536 flops), the DI lane
-registers (548), the rename log's retire window (516), the free list (448)
-and the three tables by checkpoint id, which hold the region vtype, the vl
-and the start position (1,024).
+registers (548), the rename log's retire window (528), the free list (448),
+the three tables by checkpoint id, which hold the region vtype, the vl and
+the start position (1,024), and the rename log index of each region's first
+micro-op in recovery control (288).
 
-The second is wide selects on every lane. The cracker alone is 40% of the
+The second is wide selects on every lane. The cracker alone is 37% of the
 block. Each entry passes a four-way write crossbar into the buffer, a row
 select and a rotation on the way out, and a choice among four owning
 instructions for each micro-op slot, and each lane decodes its instruction
@@ -684,23 +685,24 @@ comparators of 8 bits. The busy table decodes eight tags into its 96 bits
 and reads 16 of them. The retire window moves each of its 12 entries by up
 to four places and fills them from four banks.
 
-The third is buffering. The netlist holds 8,481 buffers, 10% of the cells.
+The third is buffering. The netlist holds 8,948 buffers, 10% of the cells.
 Of them 726 drive ports, and the rest are ABC's buffering of nets with a high
 fanout at 1.111 ns, such as a map tag bit, which feeds 16 read selects.
 
 We found no logic that serves no function. Bits that no unit reads, and bits
 that are constant at ``PHYS_REGS`` = 96 such as the zero bits of the
-snapshot word, are removed by synthesis. That is why the flat run has 469
-fewer flops than the one that keeps the hierarchy, 412 of them in the rename
-log, whose window keeps 43 of the 64 bits of an entry. Some logic is there
+snapshot word, are removed by synthesis. That is why the flat run has 456
+fewer flops than the one that keeps the hierarchy, 398 of them in the rename
+log, whose window keeps 44 of the 64 bits of an entry. Some logic is there
 only for timing, and a slower clock could spare it. The cracker decodes each
 entering instruction once for every vtype that can be in effect for it, ten
-``crack_decode`` instances of about 193 cells where four would do without the
+``crack_decode`` instances of about 192 cells where four would do without the
 timing, and it forms the registers of 16 candidate micro-ops beside the group
 formation. The free list forms its next window for each of the five
 allocation counts, and every map entry has its own registered restore
 selects (64 flops). The 1,084 tie cells that hold the macros' write masks high
 come from synthesis, which gives every constant pin its own tie cell.
 
-Placement, the clock tree, timing repair and the ECO add 7,470 cells, 4,502
-of them hold buffers, so that the routed block holds 92,718 cells (run r06).
+In run r06, placement, the clock tree, timing repair and the ECO added 7,470
+cells to that run's synthesis, 4,502 of them hold buffers, so that its routed
+block held 92,718 cells.

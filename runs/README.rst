@@ -145,3 +145,13 @@ change needs a reason from a report, a review or a failing test.
      - 426 in the router's check (1 between two routed nets)
      - 92,779
      - 10,936 (the ECO changes no cell)
+   * - r13
+     - release 2.0: ring format in rtl/ and seven mends at the ports (7c6272e)
+     - synthesis to the ECO database and views from an empty folder, then ``make signoff SIGNOFF_FLAGS=--record``
+     - +10.7 (flow, after the swap)
+     - 0 (flow)
+     - +5.2 (flow, FF)
+     - 0
+     - 0 router markers
+     - 98,221 (placed)
+     - 11,484 (placed)

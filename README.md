@@ -12,10 +12,16 @@ leaves the north-east corner to the scalar dispatch block.
 
 ![Routed layout of vector_rename](doc/images/route.png)
 
-Release 1.1's ECO, routed in run r09 and drawn without the supply mesh by `make ring-reach-picture`.
-Macros: queue `q`, checkpoint `c`, rename log `l`. The ECO's cells sit west, between `c5` and `l0`.
+Release 2.0, routed after the ECO in run r13 and drawn from the GDS by `make picture PICTURE_RUN=r13`.
+Macros: queue `q`, checkpoint `c`, rename log `l`.
 
 ## Targets and results
+
+Release 2.0's layout, run r13, met setup by +10.7 ps at SS and hold by
++5.2 ps at FF in the flow's own timing after its ECO, with no router
+violation. Its sign-off run had not ended when this table was written, so
+the table still gives release 1.0's figures
+([runs/r13_layout.rst](runs/r13_layout.rst)).
 
 Figures name the run and the tool that made them: `signoff` (release run
 r08 at commit 59b7f66, build/signoff/vector_rename/report.json), the
@@ -101,6 +107,12 @@ gives its contents, figures and release run.
   (`make signoff-ring-reach SIGNOFF_FLAGS=--release` in a fresh clone) ended
   **SIGNOFF PASS** with 32 checks, and every own script passed
   ([runs/r11_release.rst](runs/r11_release.rst)).
+- **Release 2.0** is the block laid out again from RTL that holds release
+  1.1's ring format and mends seven faults at the ports (held tags until
+  their writer's writeback, groups that end a 64-micro-op instruction,
+  widening under a fractional LMUL, 64-bit AVL, discard range, region
+  liveness and the mode bits over a core reset). Run r13 laid it out at
+  commit 7c6272e; its sign-off run had not ended when this was written.
 - **Release 1.2**, mirror-capable pins (metal-only ECO on release 1.1's
   database, `make signoff-mirror-pins`): not built. Run r12 moved the 672
   pins, and its route stopped after six attempts on a violation between two
@@ -108,34 +120,28 @@ gives its contents, figures and release run.
 
 ## Open items
 
-Nothing stands in signoff/pending. The design review (rows R27 to R40 on r06,
-R41 to R45 on the ring reach ECO) and runs/ give the details.
+Nothing stands in signoff/pending. The design review, runs/ and
+doc/releases.rst give the details.
 
-- Fed from bumps alone, the block drops more than 2%: 5.04% on VDD and 8.16%
-  on VSS at sign-off's power, and 3.28% and 4.95% with each macro at the
-  specification's power alone (r08). The 2% target holds with every M9 pin
-  fed along its length (specification, Power, and integration notes, Power).
-- A mirrored instance would put pins off the routing tracks, so releases
-  1.0 and 1.1 are placed at R0 only, and its timing models carry neither the derates
-  nor the uncertainty (integration notes, Placement and Timing models).
-- Release 1.1's ECO stage stops, rather than repairs, if a ring path misses
-  hold or setup or a pin breaks a slew, capacitance or fanout limit. None
-  did, so the repair branch has not been written or run.
-- The router's check after release 1.1's route reports nine violations
-  within two nets (`_064113_` and `_080724_`) that release 1.0 routed.
-  Sign-off's routing check passes them, in release 1.0 as in 1.1.
-- Release 1.0 was rebuilt from an empty folder in r12, after release 1.1's
-  changes, up to its ECO database and netlist: every stage equals r08's but
-  the global route database, whose difference was not found (the detailed
-  route from it equals r08's). Its GDS, views and sign-off run were not
-  rebuilt. Release 1.1's ECO databases equal r11's.
-- Release 1.2's route cannot mend a violation between two nets that it has
-  both routed, and its ECO has no final database, views or sign-off run
-  (r12).
-- The block is 85,248 cells after synthesis and 92,718 placed, against the
-  plan's 50,000. The specification (Size by unit) gives where they go.
+- Release 2.0 has no sign-off verdict yet, and its figures in the
+  integration notes are still release 1.0's (r08) where they name r08.
+- Fed from bumps alone, release 1.0 drops more than 2%: 5.04% on VDD and
+  8.16% on VSS at sign-off's power, and 3.28% and 4.95% with each macro at
+  the specification's power alone (r08). The 2% target holds with every M9
+  pin fed along its length (specification, Power, and integration notes,
+  Power).
+- A mirrored instance would put pins off the routing tracks, so the block is
+  placed at R0 only, and its timing models carry neither the derates nor the
+  uncertainty (integration notes, Placement and Timing models). Release 1.2,
+  which would move the pins, is not built: its route cannot mend a violation
+  between two nets that it has both routed (r12).
+- The block is 92,199 cells after synthesis (r13), against the plan's
+  50,000. The specification (Size by unit) gives where they go.
 - Four mutants survive, within the bars. Two lost resets of map restore
   selects (map_table.v:81) and the queue read block in the committed restore
-  (recovery_control.v:165, design review, R29) are taken as equivalent. The
+  (recovery_control.v:222, design review, R29) are taken as equivalent. The
   premark tag select (map_table.v:115) gives an unknown tag, which sign-off's
   two-state simulations cannot see (design review, R28).
+- The rename group rule that keeps a vector side that retires whole
+  instructions from stalling the block is argued for 96 registers
+  (specification, Cracker), not for every PHYS_REGS.
