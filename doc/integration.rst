@@ -9,33 +9,35 @@ specified in the Interface of vector_rename, and how the block works in the
 Specification of vector_rename. These notes cover what the chip team needs to
 place, time, feed and test one instance.
 
-Every figure names the run that made it. The figures here come from release
-run r08 at commit 59b7f66, which built every stage from an empty build
-folder and ended SIGNOFF PASS under the release bars with 30 checks passed.
-Its databases and views are byte for byte those of run r07, so the few
-figures that were measured by hand on r07's abstract or database hold for
-r08 unchanged. The register-file macros have a typical Liberty view only,
-and their delays carry a 10% derate in our constraints, so every figure that
-rests on that view is marked as an estimate.
+Every figure names the run that made it. Run r13 is the layout of release
+2.0, from the RTL of commit 7c6272e. Run r08 at commit 59b7f66 is the release
+run of release 1.0, which has the same floorplan, flow and constraints and
+ended SIGNOFF PASS under the release bars with 30 checks passed. The clock
+report, the SRAM arrival table, the floorplan check, the scan chains and the
+reset simulation are r13's. The other figures are still release 1.0's: timing
+and the clock tree at sign-off, the timing models, power, drop, the electrical
+checks and DRC. Each of them names r08, except one drop figure from the
+earlier run r06. Release 2.0's abstract equals release 1.0's, so the figures of
+the r08 abstract hold for both. The register-file macros have a typical
+Liberty view only, and their delays carry a 10% derate in our constraints, so
+every figure that rests on that view is marked as an estimate.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the signed-off ECO database into
+``make views`` writes the views from the ECO database into
 build/flow/views/, one OpenROAD session a corner, since a session with
 several corners gives the fast model the slow clock-to-output. The abstract
 and the three timing models are also committed under views/, and every whole
 sign-off run builds them again and checks that they equal the committed ones
 (the ``rebuilt`` check). The rest are build results and are not committed.
 
-Release 1.1 changes only the ring node's logic, so its abstract equals
-release 1.0's and only the timing models differ, in the ring arcs. ``make
-eco-ring-reach`` writes its views into build/ring_reach/views_build/views/,
-and the abstract and the three models are committed under views/ring_reach/.
-Its figures come from run r10 (runs/r10_ring_reach.rst). Where they differ
-from release 1.0's, the worst hold at FF is +5.1 ps instead of +6.6 ps, on a
-ring scan path, and the wire length is 671,093 um. Timing, power and drop are
-otherwise those given below.
+The views committed under views/ are release 2.0's, written from the ECO
+database of r13. That layout is not signed off, because its scan stitch lets
+the ring reset synchroniser's first stage feed the scan lockup latch, and the
+layout built from the mended stitch will replace them. Its abstract equals release 1.0's, and only the timing
+models differ. Release 1.1's abstract and models stay under views/ring_reach/
+for that release.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ otherwise those given below.
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - yes
    * - SRAM clock arrival table
-     - ``runs/r07_sram_clock_arrival.csv``
+     - ``runs/r13_sram_clock_arrival.csv``
      - yes
 
 The committed constraints take ``at_mean_arrival`` from the sign-off command's
@@ -96,7 +98,7 @@ Placement
 
 The notch is left to the scalar dispatch block. The block has no cell, row,
 supply strap or wire there, and the abstract's obstructions are cut to the L,
-so the notch is free on every layer (r08 floorplan check).
+so the notch is free on every layer (r13 floorplan check).
 
 Place the instance at R0 only. The notch must hold the dispatch block, with
 ``core_clk`` at its inner corner under the core clock spine, and each edge's
@@ -480,7 +482,7 @@ The block was timed with every input, the clock pins included, driven by a
 ``BUFx2_ASAP7_75t_R``, so drive ``core_clk`` with a cell no weaker. Its pin
 capacitance is 2.5 fF in the SS model (r08).
 
-.. list-table:: Clock figures of core_clk (r08)
+.. list-table:: Clock figures of core_clk (r13 clock report, r08 sign-off)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -488,35 +490,36 @@ capacitance is 2.5 fF in the SS model (r08).
      - SS
      - FF
    * - Insertion delay, latest arrival (limit 350 ps)
-     - 313.2 ps
-     - 188.1 ps
+     - 349.6 ps
+     - 229.0 ps
    * - Skew, spread of latest arrivals over flops and SRAM clock pins
        (limit 80 ps)
-     - 66.0 ps
-     - 34.0 ps
-   * - 8,509 registers, earliest to latest, mean
-     - 247.2 to 313.2, 285.7 ps
-     - 154.1 to 188.1, 174.1 ps
+     - 66.2 ps
+     - 61.9 ps
+   * - 8,974 registers, earliest to latest, mean
+     - 283.5 to 349.6, 296.4 ps
+     - 167.0 to 229.0, 181.3 ps
    * - 44 SRAM clock pins, earliest to latest, mean (estimate)
-     - 266.5 to 305.7, 289.8 ps
-     - 161.0 to 181.9, 173.8 ps
+     - 288.2 to 340.9, 315.0 ps
+     - 169.7 to 207.6, 189.7 ps
    * - Mean arrival at the 1,299 port registers, which the port budgets
-       count from (TT 199.0 ps)
+       count from (TT 199.0 ps), r08
      - 264.7 ps
      - 162.3 ps
-   * - Skew across the port registers (limit 55.6 ps)
+   * - Skew across the port registers (limit 55.6 ps), r08
      - 22.7 ps
      - 11.5 ps
 
-The first four rows are from our clock report (scripts/clock_report.tcl) and
-the last two from sign-off, both with the derates of the functional
-constraints. Both count arrivals from the edge at the input of the
-``BUFx2_ASAP7_75t_R`` that the constraints put before every input, the clock
-pins included, so they hold a few ps that the models, which count from the
-pin, leave out. Sign-off also reads 108 ps at SS as its own skew measure
-(latest late arrival less earliest early arrival) and a clock slew of 54.1 ps
-at TT (limit 60 ps) (r08). The mean arrival at the 66 ``ring_clk`` port
-registers is 76.3 ps at SS, 56.0 ps at TT and 44.8 ps at FF (r08).
+The first four rows are from our clock report (scripts/clock_report.tcl) on
+the ECO database of r13, and the last two from release 1.0's sign-off in r08,
+both with the derates of the functional constraints. Both count arrivals from
+the edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put
+before every input, the clock pins included, so they hold a few ps that the
+models, which count from the pin, leave out. Release 1.0's sign-off also
+reads 108 ps at SS as its own skew measure (latest late arrival less earliest
+early arrival) and a clock slew of 54.1 ps at TT (limit 60 ps) (r08). The
+mean arrival at the 66 ``ring_clk`` port registers is 76.3 ps at SS, 56.0 ps
+at TT and 44.8 ps at FF (r08).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -827,7 +830,7 @@ registers use synchronous reset. No order is required between them, and
 either may be asserted alone at any time. Our four-state reset simulation
 released both from power-up with the core first, reset each alone in
 mid-traffic and asserted both again in mid-run with the ring released first,
-with no unknown control output (r08). A reset pin must stay low for at least
+with no unknown control output (r13). A reset pin must stay low for at least
 two cycles of its own clock.
 
 .. list-table:: Core reset at the ports (Interface of vector_rename, Resets)
@@ -883,7 +886,7 @@ latch. No chain ends on a synchroniser's first stage. Every scan flop is an
 shifts data through unchanged and one of odd length inverts it. No scan flop
 has an asynchronous reset.
 
-.. list-table:: Chains (r08)
+.. list-table:: Chains (r13)
    :header-rows: 1
    :widths: 12 16 20 52
 
@@ -891,21 +894,21 @@ has an asynchronous reset.
      - Length
      - ``scan_out`` against ``scan_in``
      - Contents
-   * - 0, 1
-     - 1,078
+   * - 0 to 2
+     - 1,136
      - same
      - core flops
-   * - 2 to 6
-     - 1,077
+   * - 3 to 6
+     - 1,135
      - inverted
      - core flops
    * - 7
-     - 1,077
+     - 1,135
      - inverted
-     - 109 ``ring_clk`` flops, the lockup latch, then 968 core flops
+     - 109 ``ring_clk`` flops, the lockup latch, then 1,026 core flops
 
-That is 8,618 scan flops, 8,509 on ``core_clk`` and 109 on ``ring_clk``. Our
-scan shift simulation shifted 256 or 257 bits through every chain of the r08
+That is 9,083 scan flops, 8,974 on ``core_clk`` and 109 on ``ring_clk``. Our
+scan shift simulation shifted 256 or 257 bits through every chain of the r13
 netlist with no mismatch, without cell delays.
 
 The lockup latch ``scan_lockup_latch`` is a ``DLLx1_ASAP7_75t_L`` on the
@@ -970,10 +973,10 @@ between the two domains are bounded by 1,000 ps.
 SRAM arrival table
 ------------------
 
-``runs/r07_sram_clock_arrival.csv`` gives the clock arrival at each of the 44
+``runs/r13_sram_clock_arrival.csv`` gives the clock arrival at each of the 44
 macro clock pins (``wclk`` and ``rclk`` of the 22 macros) against the mean
 arrival of the registers that launch to the pin and capture from it, at SS
-and FF. It was made by scripts/clock_report.tcl on the r08 ECO database with
+and FF. It was made by scripts/clock_report.tcl on the r13 ECO database with
 its parasitics and the functional constraints, derates included. Arrivals
 count from the clock edge as in the clock figures above. Every figure in it is
 an estimate, since the macros' typical view serves both corners.
@@ -998,17 +1001,17 @@ an estimate, since the macros' typical view serves both corners.
    * - ``launch_difference_*``, ``capture_difference_*``
      - pin arrival less that mean
 
-Every macro clock pin lies within 20.1 ps of its registers' mean at SS and
-16.4 ps at FF (r08, estimate). A positive launch difference means that the
+Every macro clock pin lies within 46.7 ps of its registers' mean at SS and
+25.7 ps at FF (r13, estimate). A positive launch difference means that the
 macro takes its inputs after they were launched, which eases setup and costs
 hold. A positive capture difference means that the macro's clock comes after
 that of the registers capturing its read data, which costs setup on the read
-path and eases its hold. For
-example, the worst setup path of r08 (11.2 ps at SS) reads queue macro
-``u_queue.g_bank[2].g_slice[0]``, whose ``rclk`` comes 11.1 ps after its
-capture registers at SS. The worst hold path (6.6 ps at FF) writes the address
-of log macro ``u_log.g_bank[3]``, whose ``wclk`` comes 7.3 ps after its launch
-registers at FF (r08, estimates).
+path and eases its hold. For example, in the flow's timing of r13 after the
+ECO, the worst setup path (10.7 ps at SS) reads queue macro
+``u_queue.g_bank[0].g_slice[0]``, whose ``rclk`` comes 41.6 ps after its
+capture registers at SS. The worst hold path (5.2 ps at FF) writes the data
+of queue macro ``u_queue.g_bank[0].g_slice[2]``, whose ``wclk`` comes 21.9 ps
+after its launch registers at FF (r13, estimates).
 
 Every macro path lies inside the block, so the table is for checking rather
 than for closing the chip. Add the top's arrival at ``core_clk`` to place the

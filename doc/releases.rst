@@ -41,8 +41,8 @@ d9ff281.
    * - 2.0
      - 7c6272e (RTL and flow)
      - a new layout of RTL with the ring change and seven mends at the ports
-     - r13, ``make signoff``
-     - sign-off not ended
+     - r13, ``make signoff`` (not a release run)
+     - not signed off: 29 checks passed, ``crossings`` failed
 
 What stays open is listed in the README under Open items.
 
@@ -362,3 +362,13 @@ The synthesis grows to 92,199 cells (r13), most of the growth in
 ``recovery_control`` (the first log index of each region), ``free_list``
 and ``busy_table`` (the held flags and their lookups). The ECO scripts and patches of releases 1.1 and 1.2 stay under
 eco/, outside the build and CI, and run at commit d9ff281.
+
+Run r13 (runs/r13_layout.rst) laid release 2.0 out at commit 7c6272e and
+ran the whole sign-off target with ``--record``. Setup at SS is +10.7 ps and
+hold at FF +5.2 ps, against +11.2 and +6.6 ps in release 1.0, and 29 checks
+passed. ``crossings`` failed: the scan stitch ended the ring flops of chain
+7 on the ring reset synchroniser's first stage, which then fed the scan
+lockup latch as well as its second stage. flow/scan_stitch.tcl now keeps
+every first stage off that end, and scripts/check_floorplan.tcl fails r13's
+placed database on it. Release 2.0 is signed off only by a release run of
+the mended flow, which rebuilds every stage.

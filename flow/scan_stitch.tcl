@@ -193,7 +193,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [keep_off_end [lindex $chains $chain]]
   set net [port_net "scan_in\[$chain\]"]
   if {$chain == $last && [llength $ring_flops]} {
-    foreach inst $ring_flops {
+    # The ring flops end at the lockup latch, which no synchroniser's first
+    # stage may feed either
+    foreach inst [keep_off_end $ring_flops] {
       [$inst findITerm SI] connect $net
       set net [output_net $inst QN]
     }

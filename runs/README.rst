@@ -147,11 +147,11 @@ change needs a reason from a report, a review or a failing test.
      - 10,936 (the ECO changes no cell)
    * - r13
      - release 2.0: ring format in rtl/ and seven mends at the ports (7c6272e)
-     - synthesis to the ECO database and views from an empty folder, then ``make signoff SIGNOFF_FLAGS=--record``
-     - +10.7 (flow, after the swap)
-     - 0 (flow)
-     - +5.2 (flow, FF)
+     - synthesis to the ECO database and views from an empty folder, then ``make signoff SIGNOFF_FLAGS=--record``: 29 checks passed, crossings failed on the scan lockup latch fed by a synchroniser's first stage
+     - +10.7 (signoff)
+     - 0 (signoff)
+     - +5.2 (signoff, FF)
      - 0
-     - 0 router markers
-     - 98,221 (placed)
-     - 11,484 (placed)
+     - 0 router markers; signoff drc and routing passed
+     - 101,324
+     - 12,057

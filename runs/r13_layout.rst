@@ -1,7 +1,8 @@
 r13: the first layout of release 2.0
 ====================================
 
-Run r13 lays the block out again from the RTL of commit e733389, which holds
+Run r13 lays the block out again from the RTL of commit e733389 (7c6272e
+changed the bench alone), which holds
 the register ring's 8-bit hop count and the mends of seven faults at the
 ports, with release 1.0's flow, constraints, floorplan and limits. It is
 ``make eco views`` in the working tree with an empty build folder, followed
@@ -104,3 +105,127 @@ beside two clean-clone CI runs and the helpers' bench runs.
      - 75 min
    * - GDS and views
      - 6 min
+   * - sign-off command and own scripts, then the bump-fed drop
+     - 33 min
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` ran from 04:10 to
+04:43 on the ECO database, after the three timing models of r13's views were
+copied to views/ (the abstract equals release 1.0's). ``--release`` cannot
+be given with ``--record``, so this is not a release run. The command passed
+29 checks and failed one, and every own script passed.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  size         2 of 2 items passed, 34 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 90 s
+   FAIL  crossings    6 of 7 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  bench        16 of 16 items passed, 358 s
+   PASS  coverage     3 of 3 items passed, 418 s
+   PASS  grid         7 of 7 items passed, 443 s
+   PASS  electrical   13 of 13 items passed, 513 s
+   PASS  parasitics   3 of 3 items passed, 515 s
+   PASS  slack        36 of 36 items passed, 516 s
+   PASS  corners      11 of 11 items passed, 516 s
+   PASS  lvs          7 of 7 items passed, 542 s
+   PASS  gatesim      24 of 24 items passed, 698 s
+   PASS  macros       11 of 11 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 794 s
+   PASS  power        4 of 4 items passed, 817 s
+   PASS  mutants      2 of 2 items passed, 894 s
+   PASS  rtl          7 of 7 items passed, 954 s
+   PASS  clocks       16 of 16 items passed, 1056 s
+   PASS  constrained  19 of 19 items passed, 1056 s
+   PASS  exceptions   3 of 3 items passed, 1056 s
+   PASS  sdc          23 of 23 items passed, 1057 s
+   PASS  ir           2 of 2 items passed, 1090 s
+   PASS  routing      6 of 6 items passed, 1353 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 388 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vector_rename (not signed off): 29 passed; failed: crossings
+
+.. code-block:: text
+
+   fail reset/ring_rst_n: ring_rst_n to u_ring_reset_sync.first_stage_reg: stage 1 of 2
+        (u_ring_reset_sync.first_stage_reg) must feed one flip-flop of its own clock and
+        nothing else, and feeds scan_lockup_latch, u_ring_reset_sync.second_stage_reg
+
+The scan stitch orders the ring flops along the placement curve and puts
+the lockup latch after the last of them. It kept synchroniser first stages
+off the end of each chain, but not off the end of the ring flops, and in
+r13's placement the ring reset synchroniser's first stage came last. Our
+floorplan and scan check did not see it either, since it looked only at the
+flop before ``scan_out``. flow/scan_stitch.tcl now applies the same rule to
+the ring flops, and scripts/check_floorplan.tcl fails a chain whose lockup
+latch a first stage feeds. On r13's placed database it now reports:
+
+.. code-block:: text
+
+   FAIL 8 chains from scan_in to scan_out, none ending on a synchroniser
+        {chain 7: u_ring_reset_sync.first_stage_reg feeds the lockup latch}
+
+Changing the stitch changes the global placement stage, so every later
+stage must be built again. That run did not fit in this session, and the
+failure stands in signoff/pending. A run of ``--only crossings`` with the
+row in place reports the check open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff)
+     - Release 1.0 (r08)
+     - r13
+   * - Setup slack at SS, TT, FF
+     - +11.2, +233, +286 ps
+     - +10.7, +231, +284 ps
+   * - Hold slack at FF, TT, SS
+     - +6.6, +11.7, +15.3 ps
+     - +5.2, +9.7, +13.2 ps
+   * - Synthesised cells
+     - 85,248
+     - 92,199
+   * - Placed cells, cell area
+     - 92,718, 10,931.6 um2
+     - 101,324, 12,056.8 um2
+   * - Wire length
+     - 670,596 um
+     - 724,873 um
+   * - Power on the workload at SS
+     - 134.3 mW
+     - 136.1 mW
+   * - Static drop, VDD and VSS (M9 pins fed)
+     - 1.40%, 1.44%
+     - 1.40%, 1.44%
+   * - Drop fed from bumps, VDD and VSS
+     - 5.04%, 8.16%
+     - 5.07%, 8.24%
+   * - Worst slew at SS
+     - 284 ps
+     - 318.1 ps
+   * - Hold buffers (cell_mix.tcl)
+     - 3.00%, 4,502 cells
+     - 2.80%, 4,624 cells
+   * - Clock insertion and skew at SS (clock_report.tcl)
+     - 313.2 ps, 66.0 ps
+     - 349.6 ps, 66.2 ps
+   * - Mutants, coverage
+     - 90% and 95%; 99.82% and 99.27%
+     - 90% and 95%; 99.83% and 99.33%
+
+The record check wrote 14 figures to runs/signoff.csv and compared none.
+The insertion delay at SS stands 0.4 ps inside its 350 ps limit, and the
+SRAM clock pins moved further from their flops (up to 46.7 ps at SS against
+20.1 ps), so the next layout should be read for both before it is taken as
+the release.

@@ -417,7 +417,12 @@ if {!$stitched} {
       lassign [lindex $loads 0] kind object
       switch $kind {
         port { set end $object }
-        latch { set net [[$object findITerm Q] getNet] }
+        latch {
+          if {[string match *first_stage* $last]} {
+            lappend broken "chain $chain: $last feeds the lockup latch"
+          }
+          set net [[$object findITerm Q] getNet]
+        }
         flop {
           set name [$object getName]
           if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
