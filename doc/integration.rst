@@ -9,16 +9,17 @@ specified in the Interface of vector_rename, and how the block works in the
 Specification of vector_rename. These notes cover what the chip team needs to
 place, time, feed and test one instance.
 
-Every figure names the run that made it. Run r13 is the layout of release
-2.0, from the RTL of commit 7c6272e. Run r08 at commit 59b7f66 is the release
-run of release 1.0, which has the same floorplan, flow and constraints and
-ended SIGNOFF PASS under the release bars with 30 checks passed. The clock
-report, the SRAM arrival table, the floorplan check, the scan chains and the
-reset simulation are r13's. The other figures are still release 1.0's: timing
-and the clock tree at sign-off, the timing models, power, drop, the electrical
-checks and DRC. Each of them names r08, except one drop figure from the
-earlier run r06. Release 2.0's abstract equals release 1.0's, so the figures of
-the r08 abstract hold for both. The register-file macros have a typical
+Every figure names the run that made it. Release 2.0 is commit 63c09bf, and
+run r14 is its layout: the views delivered under views/ are r14's, and r14's
+release run of the sign-off command ended SIGNOFF PASS under the release bars
+with 31 checks passed. The figures are r14's, from its sign-off, from our own
+scripts on its ECO database or from its views, except where a figure names an
+older run: the comparison of a timing model with flat timing (r08, the release
+run of release 1.0 at commit 59b7f66), the drop fed from a checkerboard of
+bumps (r06 and r08) and the profile of the bump-fed drop along the west edge
+(r08). The cell count after synthesis is run r13's, whose netlist r14 laid
+out. r14 wrote the same abstract as release 1.0, which the sign-off's
+``rebuilt`` check compares with the committed one. The register-file macros have a typical
 Liberty view only, and their delays carry a 10% derate in our constraints, so
 every figure that rests on that view is marked as an estimate.
 
@@ -32,12 +33,9 @@ and the three timing models are also committed under views/, and every whole
 sign-off run builds them again and checks that they equal the committed ones
 (the ``rebuilt`` check). The rest are build results and are not committed.
 
-The views committed under views/ are release 2.0's, written from the ECO
-database of r13. That layout is not signed off, because its scan stitch lets
-the ring reset synchroniser's first stage feed the scan lockup latch, and the
-layout built from the mended stitch will replace them. Its abstract equals release 1.0's, and only the timing
-models differ. Release 1.1's abstract and models stay under views/ring_reach/
-for that release.
+The views committed under views/ are release 2.0's, written by r14 from its
+ECO database and signed off by its release run; release 1.1's stay under
+views/ring_reach/.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +63,7 @@ for that release.
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - yes
    * - SRAM clock arrival table
-     - ``runs/r13_sram_clock_arrival.csv``
+     - ``runs/r14_sram_clock_arrival.csv``
      - yes
 
 The committed constraints take ``at_mean_arrival`` from the sign-off command's
@@ -75,14 +73,14 @@ and need nothing else.
 Placement
 ---------
 
-.. list-table:: Outline (r08 abstract)
+.. list-table:: Outline (r14 abstract)
    :header-rows: 1
    :widths: 25 75
 
    * - Item
      - Value
    * - Die
-     - an L inside a 181.98 um square, 33,116.7 um2 (r08), under the
+     - an L inside a 181.98 um square, 33,116.7 um2 (r14 sign-off), under the
        specification's ceiling of 33,117 um2
    * - Die polygon
      - (0, 0), (181.98, 0), (181.98, 110.16), (110.16, 110.16),
@@ -98,7 +96,7 @@ Placement
 
 The notch is left to the scalar dispatch block. The block has no cell, row,
 supply strap or wire there, and the abstract's obstructions are cut to the L,
-so the notch is free on every layer (r13 floorplan check).
+so the notch is free on every layer (r14 floorplan check).
 
 Place the instance at R0 only. The notch must hold the dispatch block, with
 ``core_clk`` at its inner corner under the core clock spine, and each edge's
@@ -112,13 +110,13 @@ two pin layers of an edge against each other on the kit's track grid, so a
 mirrored instance cannot be placed with all its pins on tracks. With the kit's
 tracks at the top, MY leaves 608 of the 1,218 pins on the notch floor and the
 south edge between M3 or M5 tracks, MX leaves 64 of the 129 pins on the notch
-wall and the west edge between M4 or M6 tracks, and R180 both (r08 abstract).
+wall and the west edge between M4 or M6 tracks, and R180 both (r14 abstract).
 The abstract has no SYMMETRY statement, so it declares no orientation but R0.
 A mirrored core would need a mirrored build of the block, which is not
 provided.
 
 At R0 every signal pin lies on the kit's tracks when the instance's origin is
-on a multiple of 0.144 um in x and 0.192 um in y (r08 abstract).
+on a multiple of 0.144 um in x and 0.192 um in y (r14 abstract).
 
 Keep a placement halo of at least 1.08 um around the whole outline, the notch
 edges included. That is the margin the block keeps between its edge and its
@@ -129,7 +127,7 @@ The top routes no signal over the block. The abstract obstructs M1 to M9
 over the whole L and leaves the layer above M9 free, so that the chip can
 reach the M9 supply pins from it. The layers are in use as follows.
 
-.. list-table:: Layers over the block (r08)
+.. list-table:: Layers over the block (r14 sign-off)
    :header-rows: 1
    :widths: 15 60 25
 
@@ -160,10 +158,10 @@ and as wide as its layer's minimum width. Positions are pin centres along the
 edge in um, from the block's origin at its south-west corner, and a bus row
 gives the first and last bit in the listed order.
 
-Every signal port has its own buffer inside the block (r08 sign-off found no
+Every signal port has its own buffer inside the block (r14 sign-off found no
 port that meets logic without one).
 
-.. list-table:: Notch floor at y = 110.16, facing north, 557 pins at about 0.127 um (r08 abstract)
+.. list-table:: Notch floor at y = 110.16, facing north, 557 pins at about 0.127 um (r14 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -218,7 +216,7 @@ port that meets logic without one).
      - 163.596
      - 180.909
 
-.. list-table:: Notch wall at x = 110.16, facing east, 23 pins at about 0.43 um (r08 abstract)
+.. list-table:: Notch wall at x = 110.16, facing east, 23 pins at about 0.43 um (r14 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -253,7 +251,7 @@ port that meets logic without one).
      - 116.496
      - 119.952
 
-.. list-table:: South edge at y = 0, facing south, 661 pins at about 0.171 um (r08 abstract)
+.. list-table:: South edge at y = 0, facing south, 661 pins at about 0.171 um (r14 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -358,7 +356,7 @@ port that meets logic without one).
      - 122.076
      -
 
-.. list-table:: West edge at x = 0, facing west, 106 pins at about 0.46 um listed north to south (r08 abstract)
+.. list-table:: West edge at x = 0, facing west, 106 pins at about 0.46 um listed north to south (r14 abstract)
    :header-rows: 1
    :widths: 32 8 12 24 24
 
@@ -448,7 +446,7 @@ port that meets logic without one).
      - 104.988
      - 103.116
 
-.. list-table:: Supply pins, M9 (r08 abstract)
+.. list-table:: Supply pins, M9 (r14 abstract)
    :header-rows: 1
    :widths: 12 12 76
 
@@ -480,9 +478,9 @@ enters on M4 on the west edge.
 
 The block was timed with every input, the clock pins included, driven by a
 ``BUFx2_ASAP7_75t_R``, so drive ``core_clk`` with a cell no weaker. Its pin
-capacitance is 2.5 fF in the SS model (r08).
+capacitance is 2.5 fF in the SS model (r14 views).
 
-.. list-table:: Clock figures of core_clk (r13 clock report, r08 sign-off)
+.. list-table:: Clock figures of core_clk (r14 clock report, r14 sign-off)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -490,36 +488,40 @@ capacitance is 2.5 fF in the SS model (r08).
      - SS
      - FF
    * - Insertion delay, latest arrival (limit 350 ps)
-     - 349.6 ps
-     - 229.0 ps
+     - 339.5 ps
+     - 201.8 ps
    * - Skew, spread of latest arrivals over flops and SRAM clock pins
        (limit 80 ps)
-     - 66.2 ps
-     - 61.9 ps
+     - 58.0 ps
+     - 37.6 ps
    * - 8,974 registers, earliest to latest, mean
-     - 283.5 to 349.6, 296.4 ps
-     - 167.0 to 229.0, 181.3 ps
+     - 281.5 to 324.8, 294.9 ps
+     - 164.2 to 199.4, 180.0 ps
    * - 44 SRAM clock pins, earliest to latest, mean (estimate)
-     - 288.2 to 340.9, 315.0 ps
-     - 169.7 to 207.6, 189.7 ps
-   * - Mean arrival at the 1,299 port registers, which the port budgets
-       count from (TT 199.0 ps), r08
-     - 264.7 ps
-     - 162.3 ps
-   * - Skew across the port registers (limit 55.6 ps), r08
-     - 22.7 ps
-     - 11.5 ps
+     - 289.0 to 339.5, 311.6 ps
+     - 167.1 to 201.8, 186.7 ps
+   * - Mean arrival at the 8,974 registers, midway between early and late,
+       which the port budgets count from (TT 205.8 ps)
+     - 273.3 ps
+     - 167.9 ps
+   * - Largest distance of one of the 1,298 port registers from that mean
+       (limit 55.6 ps)
+     - 13.3 ps
+     - 10.4 ps
 
 The first four rows are from our clock report (scripts/clock_report.tcl) on
-the ECO database of r13, and the last two from release 1.0's sign-off in r08,
-both with the derates of the functional constraints. Both count arrivals from
-the edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put
-before every input, the clock pins included, so they hold a few ps that the
-models, which count from the pin, leave out. Release 1.0's sign-off also
-reads 108 ps at SS as its own skew measure (latest late arrival less earliest
-early arrival) and a clock slew of 54.1 ps at TT (limit 60 ps) (r08). The
-mean arrival at the 66 ``ring_clk`` port registers is 76.3 ps at SS, 56.0 ps
-at TT and 44.8 ps at FF (r08).
+the ECO database of r14, and the last two from r14's sign-off, both with the
+derates of the functional constraints. Both count arrivals from the edge at
+the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put before every
+input, the clock pins included, so they hold a few ps that the models, which
+count from the pin, leave out. The 1,298 port registers alone average 270.4 ps
+at SS and 169.1 ps at FF. Sign-off's own skew measure is the largest spread of
+its midway arrivals over every clock, mode and corner, which reads 74.4 ps, on
+``ring_clk`` in ``shift`` at SS. For information, our clock report gives the
+latest late arrival less the earliest early arrival of ``core_clk`` as 97.4 ps
+at SS. The clock slew is at most 53.9 ps at TT (limit 60 ps). The mean arrival
+at the 110 ``ring_clk`` registers, which the ring budgets count from, is
+91.9 ps at SS, 67.1 ps at TT and 54.0 ps at FF (r14 sign-off).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -532,7 +534,7 @@ edge at the ``core_clk`` or ``ring_clk`` pin. The clock pins also carry
 ``min_clock_tree_path`` and ``max_clock_tree_path``, the span of the tree
 inside the model.
 
-.. list-table:: What the models hold, from the edge at the clock pin (r08 views)
+.. list-table:: What the models hold, from the edge at the clock pin (r14 views)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -541,29 +543,32 @@ inside the model.
      - TT
      - FF
    * - ``core_clk`` tree path, min and max (rising)
-     - 208.4, 282.5 ps
-     - 160.4, 211.8 ps
-     - 134.0, 171.9 ps
+     - 241.7, 306.4 ps
+     - 179.5, 227.8 ps
+     - 143.5, 184.5 ps
    * - ``ring_clk`` tree path, min and max (rising)
-     - 47.4, 152.2 ps
-     - 36.1, 124.1 ps
-     - 29.8, 108.3 ps
-   * - Largest hold on a ``core_clk`` input (``scan_in[4]``)
-     - 202.4 ps
-     - 151.5 ps
-     - 125.5 ps
-   * - Largest setup on a ``core_clk`` input (``branch_id``)
-     - 144.8 ps
-     - 100.1 ps
-     - 72.1 ps
+     - 57.4, 134.7 ps
+     - 44.2, 110.7 ps
+     - 37.2, 97.3 ps
+   * - Largest hold on a ``core_clk`` input (``dispatch_instr[548]``)
+     - 218.9 ps
+     - 161.3 ps
+     - 132.9 ps
+   * - Largest setup on a ``core_clk`` input (``branch_id[3]``)
+     - 116.7 ps
+     - 87.9 ps
+     - 68.8 ps
    * - ``core_clk`` to output at 5 fF
-     - 363.1 to 562.7 ps
-     - 269.0 to 395.9 ps
-     - 214.9 to 302.1 ps
+     - 369.7 to 634.0 ps
+     - 275.0 to 437.3 ps
+     - 217.6 to 327.4 ps
    * - ``ring_clk`` to output at 10 fF
-     - 172.9 to 206.2 ps
-     - 123.2 to 142.8 ps
-     - 94.4 to 107.6 ps
+     - 183.0 to 250.0 ps
+     - 133.2 to 176.3 ps
+     - 103.9 to 134.3 ps
+
+``python3 scripts/view_figures.py`` prints these figures from the models
+under views/, or from the models in a folder given as its argument.
 
 The installed OpenSTA adds neither tree path to the arcs. A one-instance test
 netlist timed with propagated clocks showed no latency at the block's
@@ -573,21 +578,23 @@ builder that reads the tree paths treats the pin as a sink with that delay
 inside. We have not tried one on these views.
 
 The models leave out the 5% derates and the uncertainty of our constraints.
-Their arcs equal the block's paths without derates. ``uop_ready`` holds 105.5
-ps in the FF model, which is the un-derated path, while the same path with the
-derates needs 116.1 ps, and 126 ps with the 10 ps hold uncertainty (r08). The
-top's derate reaches a clock-to-output arc, as it does any cell delay, but not
-a setup or hold arc, so the models read hold at the inputs about 10 ps better
-at FF than flat timing does, and setup about 18 ps better at SS (``uop_ready``,
-r08).
+Their arcs equal the block's paths without derates. ``uop_ready`` holds 116.4
+ps in the FF model, which is its un-derated path (r14 views). The comparison
+with flat timing was made on release 1.0's layout, where the FF model held
+105.5 ps and the same path with the derates needed 116.1 ps, and 126 ps with
+the 10 ps hold uncertainty (r08). The top's derate reaches a clock-to-output
+arc, as it does any cell delay, but not a setup or hold arc, so on that layout
+the models read hold at the inputs about 10 ps better at FF than flat timing
+did, and setup about 18 ps better at SS (``uop_ready``, r08). Expect a
+difference of that order on r14's models.
 
 Balancing
 ~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the block's port
-registers, so the top should clock its registers that exchange data with the
-block at the edge at ``core_clk`` plus that arrival, which is 264.7 ps at SS,
-199.0 ps at TT and 162.3 ps at FF (r08). The offset shrinks by about 100 ps
+The port budgets count from the mean clock arrival at the block's registers,
+so the top should clock its registers that exchange data with the block at
+the edge at ``core_clk`` plus that arrival, which is 273.3 ps at SS, 205.8 ps
+at TT and 167.9 ps at FF (r14 sign-off). The offset shrinks by about 100 ps
 from SS to FF, as a tree of the kit's buffers does, so a top tree of the same
 kind of buffers keeps it at every corner. Our tree is built of the kit's LVT
 buffers, ``BUFx12f`` trunks, ``BUFx4f`` to ``BUFx12f`` in the trees,
@@ -598,22 +605,23 @@ timing with the netlist and parasitics.
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
 
-The budgets let an input change at the mean port-register arrival (minimum
-input delay 0), and let the top capture an output at the same point (minimum
-output delay 0). Beyond that, the block keeps 8.2 ps at its worst input
-(``branch_valid``) and 43.1 ps at its worst output (``uop_scalar_data``) at FF
-(r08, every port in Port budgets below). Inside the block the worst hold path
-has 6.6 ps at FF (r08, an estimate, since it ends on a macro's address pin).
-Flat timing of a hierarchy in this kit has read hold inside a block 4 to 6 ps
-worse than the block alone. The top must therefore keep 6 ps beyond the input
-budget, so that no input changes earlier than 6 ps after the mean port-register
-arrival at FF, and close hold on the block's ports and inside it in flat
+The budgets let an input change at the mean register arrival (minimum input
+delay 0), and let the top capture an output at the same point (minimum output
+delay 0). Beyond that, the block keeps 8.4 ps at its worst input
+(``dispatch_instr``) and 39.7 ps at its worst output (``vl_result_vl``) at FF
+(r14 sign-off, every port in Port budgets below). Inside the block the worst
+hold path has 5.4 ps at FF and ends on a register's scan input, and the worst
+that ends on a macro has 6.2 ps, on a queue macro's write data pin (r14
+sign-off, the latter an estimate). Flat timing of a hierarchy in this kit has
+read hold inside a block 4 to 6 ps worse than the block alone. The top must
+therefore keep 6 ps beyond the input budget, so that no input changes earlier
+than 6 ps after the mean register arrival at FF, and close hold on the block's ports and inside it in flat
 timing at FF with the block's netlist and parasitics, not on the models.
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the port registers, at each
+Budgets count from the mean clock arrival at the block's registers, at each
 corner (sign-off's ``at_mean_arrival``). They assume every input driven by a
 ``BUFx2_ASAP7_75t_R``, in every mode. Setup uncertainty is 35 ps and hold
 uncertainty 10 ps, with 5% derates, early and late, on cells and nets and 10%
@@ -668,7 +676,7 @@ In ``func`` the two clocks are asynchronous, and the crossings between them
 are bounded by ``set_max_delay`` of 1,000 ps with no hold check. In ``shift``
 both clocks come from one tester clock and are timed together in phase.
 
-.. list-table:: Worst port slack against the budgets in func (r08 sign-off)
+.. list-table:: Worst port slack against the budgets in func (r14 sign-off)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -676,47 +684,54 @@ both clocks come from one tester clock and are timed together in phase.
      - Setup at SS
      - Hold at FF
    * - ``dispatch_valid``, ``dispatch_instr``
-     - 319.9 ps
-     - 9.8 ps
+     - 334.3 ps
+     - 8.4 ps
    * - ``dispatch_ready``
-     - 253.8 ps
-     - 68.3 ps
+     - 188.2 ps
+     - 56.2 ps
    * - ``vl_result_*``
-     - 370.8 ps
-     - 55.6 ps
+     - 363.9 ps
+     - 39.7 ps
    * - ``uop_valid``, ``uop_data``
-     - 319.6 ps
-     - 44.5 ps
+     - 337.2 ps
+     - 43.8 ps
    * - ``uop_scalar_*``
-     - 380.0 ps
-     - 43.1 ps
+     - 394.8 ps
+     - 41.5 ps
    * - ``uop_ready``
-     - 301.1 ps
-     - 28.0 ps
+     - at least 261.4 ps
+     - 23.0 ps
    * - ``writeback_*``
-     - 299.8 ps
-     - 11.1 ps
+     - at least 256.3 ps
+     - 10.5 ps
    * - ``retire_*``
-     - 364.4 ps
-     - 12.0 ps
+     - at least 315.6 ps
+     - 11.3 ps
    * - ``branch_*``
-     - 123.3 ps
-     - 8.2 ps
+     - 141.1 ps
+     - 20.6 ps
    * - ``scan_in``
-     - 166.8 ps
-     - 9.5 ps
+     - 139.7 ps
+     - 11.2 ps
    * - ``scan_out``
-     - 307.1 ps
-     - 60.9 ps
+     - 313.9 ps
+     - 60.6 ps
    * - ``ring_in_*``
-     - 5,835.7 ps
-     - 15.4 ps
+     - 5,831.5 ps
+     - 11.3 ps
    * - ``ring_out_*``
-     - 5,806.7 ps
-     - 44.8 ps
+     - 5,770.4 ps
+     - 46.1 ps
 
-Input capacitance in the SS model is at most 5.5 fF on a functional input
-(``uop_ready``) and 7.9 fF on ``scan_in`` (r08).
+Sign-off lists only the worst path at each endpoint. The setup paths of
+``uop_ready``, ``writeback_valid[3]`` and ``retire_count[0]`` end on
+registers whose worst path starts at the core reset synchroniser, so for those
+groups the table gives that path's slack as a bound. The worst listed setup
+path of ``writeback_*`` has 288.1 ps and that of ``retire_*`` 327.1 ps. No
+path from ``dispatch_valid[2]`` or ``dispatch_valid[3]`` is listed at all.
+
+Input capacitance in the SS model is at most 8.8 fF on a functional input
+(``dispatch_valid[3]``) and 11.6 fF on ``scan_in`` (r14 views).
 
 Power
 -----
@@ -729,18 +744,18 @@ M5 straps over their M4 supply bars.
 
 Sign-off treats each rail's 33 pin shapes as ideal sources along their whole
 length and reads a static drop of 1.40% on VDD (8.84 mV) and 1.44% on VSS
-(9.09 mV) at SS, both at the checkpoint macros on the west edge (r08,
-estimate).
+(9.09 mV) at SS, both at the checkpoint macros on the west edge (r14
+sign-off, estimate).
 
 The draw depends on how the macros' power is counted. The kit's Liberty for
 both macros gives each clock pin 1.345 pJ an edge, 4.8 mW a macro at 900 MHz
 when its clocks never stop, and sign-off adds the specification's 1.2 mW for
-each 32x46 and 2.0 mW for each 64x64 macro on top. Sign-off's 134.3 mW is
+each 32x46 and 2.0 mW for each 64x64 macro on top. Sign-off's 136.1 mW is
 therefore an upper bound, and with each macro at the specification's figure
-alone the block draws 57.5 mW. The current is the power divided by the
+alone the block draws 59.4 mW. The current is the power divided by the
 supply of the corner at which it was computed, 0.63 V at SS.
 
-.. list-table:: Draw on the workload at SS (r08, estimate)
+.. list-table:: Draw on the workload at SS (r14 sign-off, estimate)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -750,21 +765,21 @@ supply of the corner at which it was computed, 0.63 V at SS.
      - Block
      - Current
    * - Liberty and the specification's figure (sign-off)
-     - 27.9 mW
-     - 106.4 mW
-     - 134.3 mW
-     - 213 mA
+     - 29.8 mW
+     - 106.2 mW
+     - 136.1 mW
+     - 216 mA
    * - The specification's figure alone
-     - 27.9 mW
+     - 29.8 mW
      - 29.6 mW
-     - 57.5 mW
-     - 91 mA
+     - 59.4 mW
+     - 94 mA
 
 The specification's limit is 2% per rail, and in a hierarchy the drops of the
 levels add. For the block to stay within it, the chip must join every one of
 the 33 M9 pin shapes of each rail, and its own drop from the supply to those
 shapes, at any point along them, must stay within 0.60% (3.8 mV) on VDD and
-0.56% (3.5 mV) on VSS at SS (r08, estimate). These allowances rest on
+0.56% (3.5 mV) on VSS at SS (r14 sign-off, estimate). These allowances rest on
 sign-off's count of the macros' power, the upper bound above.
 
 Feeding the straps only under bumps does not reach that. Our own analysis
@@ -772,22 +787,22 @@ Feeding the straps only under bumps does not reach that. Our own analysis
 25 by 50 um, with the VDD columns from 25 um and the VSS columns from 50 um
 off the west edge. Each bump feeds the M9 straps of its rail that run under
 it. The power is the workload's from the sign-off power table, with the
-macros' stated power on top, 134.3 mW in all. VDD then drops 5.04% (31.76 mV)
-at ``u_checkpoint.g_macro[2]`` and VSS 8.16% (51.42 mV) at
+macros' stated power on top, 136.1 mW in all. VDD then drops 5.07% (31.93 mV)
+at ``u_checkpoint.g_macro[2]`` and VSS 8.24% (51.94 mV) at
 ``u_checkpoint.g_macro[1]``, at (4.12, 43.25) and (4.12, 25.68) um on the
-west edge (r08, estimate). The M9 straps run north to south, so the current
+west edge (r14, estimate). The M9 straps run north to south, so the current
 reaches the west edge from the first bump column across the M8 straps, and
 the six checkpoint macros there draw 37 mW in this count. That is why VSS,
 whose first bump column is 50 um from that edge, reads more than VDD. A
-checkerboard of twice the bumps, on 25 by 25 um sites, was run on the
-database of r06 and still read 4.84% on VDD and 5.87% on VSS (r06,
-estimate).
+checkerboard of twice the bumps, on 25 by 25 um sites, has not been run on
+r14. On the database of the earlier run r06 it still read 4.84% on VDD and
+5.87% on VSS with sign-off's power (r06, estimate).
 
-With each macro at the specification's figure alone (57.5 mW, ``make
-own-ir-spec-macros``), the same bumps still give 3.28% (20.66 mV) on VDD and
-4.95% (31.21 mV) on VSS (r08, estimate).
+With each macro at the specification's figure alone (59.4 mW, ``make
+own-ir-spec-macros``), the same bumps still give 4.28% (26.96 mV) on VDD and
+5.04% (31.73 mV) on VSS (r14, estimate).
 
-.. list-table:: Drop fed from bumps alone (r08 database, estimate)
+.. list-table:: Drop fed from bumps alone (estimate)
    :header-rows: 1
    :widths: 28 16 28 28
 
@@ -795,20 +810,22 @@ own-ir-spec-macros``), the same bumps still give 3.28% (20.66 mV) on VDD and
      - Power
      - VDD
      - VSS
-   * - Columns, 25 by 50 um sites
-     - 134.3 mW
-     - 5.04%, checkpoint macro 2
-     - 8.16%, checkpoint macro 1
-   * - Columns, 25 by 50 um sites
-     - 57.5 mW
-     - 3.28%, queue channel at (132.1, 33.8) um
-     - 4.95%, checkpoint macro 1
-   * - Checkerboard, 25 by 25 um sites
+   * - Columns, 25 by 50 um sites (r14)
+     - 136.1 mW
+     - 5.07%, checkpoint macro 2
+     - 8.24%, checkpoint macro 1
+   * - Columns, 25 by 50 um sites (r14)
+     - 59.4 mW
+     - 4.28%, queue channel at (132.1, 33.2) um
+     - 5.04%, checkpoint macro 1
+   * - Checkerboard, 25 by 25 um sites (r08 database)
      - 57.5 mW
      - 2.78%, checkpoint macro 2
      - 3.43%, checkpoint macro 1
 
-On VSS the feed limits the drop. The first VSS bump column stands 50 um from
+The profile below was read on release 1.0's layout (r08), where the same
+column bumps with the specification's power gave 3.28% (20.66 mV) on VDD and
+4.95% (31.21 mV) on VSS. On VSS the feed limits the drop. The first VSS bump column stands 50 um from
 the west edge, and the drop climbs along the M8 straps from about 6 mV under
 it to 22 to 27 mV in the cells 10 to 20 um from the edge and 29 to 31 mV at
 the checkpoint macros and the macro clock buffers beside them. On VDD the worst
@@ -830,7 +847,7 @@ registers use synchronous reset. No order is required between them, and
 either may be asserted alone at any time. Our four-state reset simulation
 released both from power-up with the core first, reset each alone in
 mid-traffic and asserted both again in mid-run with the ring released first,
-with no unknown control output (r13). A reset pin must stay low for at least
+with no unknown control output (r14). A reset pin must stay low for at least
 two cycles of its own clock.
 
 .. list-table:: Core reset at the ports (Interface of vector_rename, Resets)
@@ -886,7 +903,7 @@ latch. No chain ends on a synchroniser's first stage. Every scan flop is an
 shifts data through unchanged and one of odd length inverts it. No scan flop
 has an asynchronous reset.
 
-.. list-table:: Chains (r13)
+.. list-table:: Chains (r14)
    :header-rows: 1
    :widths: 12 16 20 52
 
@@ -908,7 +925,7 @@ has an asynchronous reset.
      - 109 ``ring_clk`` flops, the lockup latch, then 1,026 core flops
 
 That is 9,083 scan flops, 8,974 on ``core_clk`` and 109 on ``ring_clk``. Our
-scan shift simulation shifted 256 or 257 bits through every chain of the r13
+scan shift simulation shifted 256 or 257 bits through every chain of the r14
 netlist with no mismatch, without cell delays.
 
 The lockup latch ``scan_lockup_latch`` is a ``DLLx1_ASAP7_75t_L`` on the
@@ -918,9 +935,10 @@ skew between the two trees.
 
 In ``shift`` both clocks run at 100 MHz in phase, ``scan_en`` is held high,
 every port has 4 ns each way and the outputs carry 10 fF (Port budgets). The
-worst setup slack in shift, 134.8 ps at SS, is on the core reset's path into
-its synchroniser, and the worst hold slack, 6.6 ps at FF, is the macro path of
-the functional mode (r08, an estimate). The timing models cover the functional
+worst setup slack in shift, 140.6 ps at SS, is on the core reset's path into
+its synchroniser, and the worst hold slack, 5.4 ps at FF, is the scan input
+path between two registers that is also the worst in the functional mode (r14
+sign-off). The timing models cover the functional
 mode only, so time shift with the netlist, the parasitics and
 ``constraints/shift.sdc``. No capture mode is constrained
 or signed off. ``scan_en`` is held constant in both modes, and only the flow
@@ -973,10 +991,10 @@ between the two domains are bounded by 1,000 ps.
 SRAM arrival table
 ------------------
 
-``runs/r13_sram_clock_arrival.csv`` gives the clock arrival at each of the 44
+``runs/r14_sram_clock_arrival.csv`` gives the clock arrival at each of the 44
 macro clock pins (``wclk`` and ``rclk`` of the 22 macros) against the mean
 arrival of the registers that launch to the pin and capture from it, at SS
-and FF. It was made by scripts/clock_report.tcl on the r13 ECO database with
+and FF. It was made by scripts/clock_report.tcl on the r14 ECO database with
 its parasitics and the functional constraints, derates included. Arrivals
 count from the clock edge as in the clock figures above. Every figure in it is
 an estimate, since the macros' typical view serves both corners.
@@ -1001,17 +1019,17 @@ an estimate, since the macros' typical view serves both corners.
    * - ``launch_difference_*``, ``capture_difference_*``
      - pin arrival less that mean
 
-Every macro clock pin lies within 46.7 ps of its registers' mean at SS and
-25.7 ps at FF (r13, estimate). A positive launch difference means that the
+Every macro clock pin lies within 46.0 ps of its registers' mean at SS and
+20.3 ps at FF (r14, estimate). A positive launch difference means that the
 macro takes its inputs after they were launched, which eases setup and costs
 hold. A positive capture difference means that the macro's clock comes after
 that of the registers capturing its read data, which costs setup on the read
-path and eases its hold. For example, in the flow's timing of r13 after the
-ECO, the worst setup path (10.7 ps at SS) reads queue macro
-``u_queue.g_bank[0].g_slice[0]``, whose ``rclk`` comes 41.6 ps after its
-capture registers at SS. The worst hold path (5.2 ps at FF) writes the data
-of queue macro ``u_queue.g_bank[0].g_slice[2]``, whose ``wclk`` comes 21.9 ps
-after its launch registers at FF (r13, estimates).
+path and eases its hold. For example, in r14's sign-off the worst setup path
+(10.6 ps at SS) reads queue macro ``u_queue.g_bank[0].g_slice[0]``, whose
+``rclk`` comes 33.7 ps after its capture registers at SS. The worst hold path
+that ends on a macro (6.2 ps at FF) writes the data of queue macro
+``u_queue.g_bank[1].g_slice[0]``, whose ``wclk`` comes 19.7 ps after its
+launch registers at FF (r14, estimates).
 
 Every macro path lies inside the block, so the table is for checking rather
 than for closing the chip. Add the top's arrival at ``core_clk`` to place the

@@ -832,7 +832,8 @@ leaves dispatch closed until the ring runs out of reset and sends its word,
 which then carries the ring's ``MODE`` register (zero after a ring reset).
 
 A packet that arrives in the ring cycle in which ``ring_rst_n`` falls is still
-answered. Packets that arrive from the next ring cycle until the end of the
+answered, unless that cycle lies in the drop window of the reset before.
+Packets that arrive from the next ring cycle until the end of the
 ring cycle after the one in which the pin rises are dropped, and the ring
 registers return to zero. The core keeps running with its copy of the mode bits.
 

@@ -42,7 +42,7 @@ d9ff281.
      - 63c09bf
      - a new layout of RTL with the ring change and seven mends at the ports
      - r14, ``make signoff``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
 
 What stays open is listed in the README under Open items.
 
@@ -376,7 +376,7 @@ Run r14 (runs/r14_release.rst) laid release 2.0 out again with the mended
 stitch, and with the global router keeping the whole of M6 and M7, whose
 10% reserve had sent a clock net round the queue SRAMs in r13. ``make
 signoff SIGNOFF_FLAGS=--release`` at commit 63c09bf ended SIGNOFF PASS with
-30 checks, and every own script passed. Setup at SS is +10.6 ps, hold at
+31 checks, and every own script passed. Setup at SS is +10.6 ps, hold at
 FF +5.4 ps, and the clock insertion delay at SS 339.5 ps against r13's
 349.6 ps. The release run read the working tree's build folder, in which
 every stage from global placement on was built in r14 and the earlier ones

@@ -125,11 +125,9 @@ gives its contents, figures and release run.
 
 The design review, runs/ and doc/releases.rst give the details.
 
-- The integration notes still give release 1.0's figures (r08) for the
-  timing models, port timing, power and drop, where they name r08.
 - Fed from bumps alone, the block drops more than 2%: 5.07% on VDD and
-  8.24% on VSS at sign-off's power (r14), and in release 1.0 3.28% and 4.95%
-  with each macro at the specification's power alone (r08). The 2% target
+  8.24% on VSS at sign-off's power, and 4.28% and 5.04% with each macro at
+  the specification's power alone (both r14). The 2% target
   holds with every M9 pin fed along its length (specification, Power, and
   integration notes, Power).
 - A mirrored instance would put pins off the routing tracks, so the block is
