@@ -12,14 +12,11 @@ place, time, feed and test one instance.
 Every figure names the run that made it. Release 2.0 is commit 63c09bf, and
 run r14 is its layout: the views delivered under views/ are r14's, and r14's
 release run of the sign-off command ended SIGNOFF PASS under the release bars
-with 31 checks passed. The figures are r14's, from its sign-off, from our own
-scripts on its ECO database or from its views, except where a figure names an
-older run: the comparison of a timing model with flat timing (r08, the release
-run of release 1.0 at commit 59b7f66), the drop fed from a checkerboard of
-bumps (r06 and r08) and the profile of the bump-fed drop along the west edge
-(r08). The cell count after synthesis is run r13's, whose netlist r14 laid
-out. r14 wrote the same abstract as release 1.0, which the sign-off's
-``rebuilt`` check compares with the committed one. The register-file macros have a typical
+with 31 checks passed. Run r15 built release 2.0 again from an empty folder
+and gave the same four views byte for byte and the same flow and sign-off
+figures wherever they were compared. The figures named r15 were
+made on its database. r14 wrote the same abstract as release 1.0, which the
+sign-off's ``rebuilt`` check compares with the committed one. The register-file macros have a typical
 Liberty view only, and their delays carry a 10% derate in our constraints, so
 every figure that rests on that view is marked as an estimate.
 
@@ -579,14 +576,15 @@ inside. We have not tried one on these views.
 
 The models leave out the 5% derates and the uncertainty of our constraints.
 Their arcs equal the block's paths without derates. ``uop_ready`` holds 116.4
-ps in the FF model, which is its un-derated path (r14 views). The comparison
-with flat timing was made on release 1.0's layout, where the FF model held
-105.5 ps and the same path with the derates needed 116.1 ps, and 126 ps with
-the 10 ps hold uncertainty (r08). The top's derate reaches a clock-to-output
-arc, as it does any cell delay, but not a setup or hold arc, so on that layout
-the models read hold at the inputs about 10 ps better at FF than flat timing
-did, and setup about 18 ps better at SS (``uop_ready``, r08). Expect a
-difference of that order on r14's models.
+ps in the FF model, which is its un-derated path, while the same path with the
+derates needs 128.2 ps, and 138.2 ps with the 10 ps hold uncertainty. The
+top's derate reaches a clock-to-output arc, as it does any cell delay, but not
+a setup or hold arc, so the models read hold at the inputs about 12 ps better
+at FF than timing with the derates does, and setup about 19 ps better at SS,
+where ``uop_ready``'s setup is -112.1 ps in the model and -93.0 ps with the
+derates (r15, timed as the models were written, from the edge at the pin
+without a driving cell; without the derates the same timing gives the
+models' 116.4 and -112.1 ps).
 
 Balancing
 ~~~~~~~~~
@@ -794,9 +792,9 @@ west edge (r14, estimate). The M9 straps run north to south, so the current
 reaches the west edge from the first bump column across the M8 straps, and
 the six checkpoint macros there draw 37 mW in this count. That is why VSS,
 whose first bump column is 50 um from that edge, reads more than VDD. A
-checkerboard of twice the bumps, on 25 by 25 um sites, has not been run on
-r14. On the database of the earlier run r06 it still read 4.84% on VDD and
-5.87% on VSS with sign-off's power (r06, estimate).
+checkerboard of twice the bumps, on 25 by 25 um sites, still reads 4.86%
+(30.60 mV) on VDD and 5.90% (37.17 mV) on VSS at the same two macros (r15,
+estimate).
 
 With each macro at the specification's figure alone (59.4 mW, ``make
 own-ir-spec-macros``), the same bumps still give 4.28% (26.96 mV) on VDD and
@@ -818,24 +816,29 @@ own-ir-spec-macros``), the same bumps still give 4.28% (26.96 mV) on VDD and
      - 59.4 mW
      - 4.28%, queue channel at (132.1, 33.2) um
      - 5.04%, checkpoint macro 1
-   * - Checkerboard, 25 by 25 um sites (r08 database)
-     - 57.5 mW
-     - 2.78%, checkpoint macro 2
-     - 3.43%, checkpoint macro 1
+   * - Checkerboard, 25 by 25 um sites (r15)
+     - 136.1 mW
+     - 4.86%, checkpoint macro 2
+     - 5.90%, checkpoint macro 1
+   * - Checkerboard, 25 by 25 um sites (r15)
+     - 59.4 mW
+     - 3.42%, queue channel at (132.1, 33.2) um
+     - 3.93%, queue channel at (132.1, 33.5) um
 
-The profile below was read on release 1.0's layout (r08), where the same
-column bumps with the specification's power gave 3.28% (20.66 mV) on VDD and
-4.95% (31.21 mV) on VSS. On VSS the feed limits the drop. The first VSS bump column stands 50 um from
-the west edge, and the drop climbs along the M8 straps from about 6 mV under
-it to 22 to 27 mV in the cells 10 to 20 um from the edge and 29 to 31 mV at
-the checkpoint macros and the macro clock buffers beside them. On VDD the worst
-point is the west end of a cell row in the channel east of the first queue
-bank, where two BUFx16f macro clock buffers sit. That row's M1 and M2 rails
-first reach M5 about 5 um east of the end, because the M5 strap that would
-lie nearer falls inside the macro's halo. Cells under that M5 strap read 9.9
-to 14.7 mV, and the row end adds up to 6 mV more. With twice the bumps the
-row end still reads 15.4 mV, so that point is bound by the rails rather than
-by the feed. For the block to stay within 2%, the chip must therefore feed
+The profile below is read from the column bumps with the specification's
+power (r15, estimate). On VSS the feed limits the drop. The first VSS bump
+column stands 50 um from the west edge, and the drop climbs along the M8
+straps from about 3 mV under it to a median of about 20 mV in the cells
+within 15 um of the edge, up to 29 mV at the macro clock buffers beside the
+checkpoint macros, and 29.3 to 31.7 mV at the six checkpoint macros. On VDD
+the worst point is the west end of a cell row at y = 33.2 um in the channel
+between queue macros, beside a macro clock buffer. That row's M1 and M2 rails
+first reach M5 about 5 um east of the end: the grid and the macros' places
+are release 1.0's, on whose layout the M5 strap that would lie nearer was
+found inside the macro's halo. Cells under that M5 strap read 13
+to 15 mV, and the row end adds up to 13 mV more. With twice the bumps the
+row end still reads 21.6 mV against 8 to 9 mV under the strap, so that point
+is bound by the rails rather than by the feed. For the block to stay within 2%, the chip must therefore feed
 every M9 pin along its length, with a redistribution layer over the block.
 
 Reset
@@ -1052,7 +1055,7 @@ What stays open
   blocks also break are not judged. The kit has no LVS deck, so the layout
   was traced from metal and vias to the cells' pins, with the macros as their
   LEF pins.
-- The block is 92,199 cells after synthesis in run r13, against the plan's estimate of
+- The block is 92,199 cells after synthesis in runs r13 and r15, against the plan's estimate of
   50,000 (Specification of vector_rename, Size by unit).
 - Four mutants survive, within the bars. The design review (rows R28 and
   R29) and the run records give each one's examination.

@@ -41,8 +41,9 @@ d9ff281.
    * - 2.0
      - 63c09bf
      - a new layout of RTL with the ring change and seven mends at the ports
-     - r14, ``make signoff``
-     - SIGNOFF PASS, 31 checks
+     - r14, ``make signoff``; r15 from an empty folder
+     - SIGNOFF PASS, 31 checks; r15: SIGNOFF PASS, 30 checks, ``lock`` not
+       applicable in its folder and passed alone
 
 What stays open is listed in the README under Open items.
 
@@ -380,5 +381,10 @@ signoff SIGNOFF_FLAGS=--release`` at commit 63c09bf ended SIGNOFF PASS with
 FF +5.4 ps, and the clock insertion delay at SS 339.5 ps against r13's
 349.6 ps. The release run read the working tree's build folder, in which
 every stage from global placement on was built in r14 and the earlier ones
-were r13's, built from the same inputs. A release run from an empty folder
-has not been made for release 2.0.
+were r13's, built from the same inputs. Run r15 (runs/r15_release.rst) made
+the release run again in a fresh clone at 63c09bf with an empty build
+folder. It ended SIGNOFF PASS with 30 checks and every own script passing,
+gave r14's views byte for byte and r14's figures, and took 4 h 07 min.
+``lock`` was not applicable in that clone's folder, where the command found
+no locked limits to compare, and passed when run alone in a checkout of
+63c09bf.

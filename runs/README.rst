@@ -165,3 +165,13 @@ change needs a reason from a report, a review or a failing test.
      - 0 router markers; signoff drc and routing passed
      - 101,178
      - 12,047
+   * - r15
+     - as r13
+     - release 2.0 again from an empty folder in a fresh clone at 63c09bf, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 30 checks (``lock`` not applicable in the clone's folder, passed alone), every own script passed; views and figures equal r14's
+     - +10.6 (signoff)
+     - 0 (signoff)
+     - +5.4 (signoff, FF)
+     - 0
+     - 0 router markers; signoff drc and routing passed
+     - 101,178
+     - 12,047

@@ -219,5 +219,5 @@ pull in. The four mutants that survive are those of r13.
 
 The release run read the working tree's build folder. Every stage from
 global placement on was built in this run, and synthesis, scan insertion,
-floorplan and grid were r13's, whose inputs the stamps found unchanged. No
-release run of release 2.0 from an empty folder has been made.
+floorplan and grid were r13's, whose inputs the stamps found unchanged. The
+release run from an empty folder is r15 (runs/r15_release.rst).

@@ -48,7 +48,7 @@ script passed.
 | Clock-domain crossings | every crossing by a listed scheme | passed, 7 of 7 items | r14, signoff |
 | Mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | r14, signoff |
 | Coverage | 90% of lines and branches | 99.83% of lines, 99.33% of branches | r14, signoff |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 31 checks (r14); release 1.0: 30 checks (r08); release 1.1: 32 checks (r11) | r14, signoff |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 31 checks (r14), and 30 from an empty folder with `lock` not applicable (r15); release 1.0: 30 checks (r08); release 1.1: 32 checks (r11) | r14, signoff |
 
 ## Building and testing
 
@@ -113,8 +113,12 @@ gives its contents, figures and release run.
   (`make signoff SIGNOFF_FLAGS=--release` on the working tree's build
   folder, whose stages from global placement on r14 built) ended
   **SIGNOFF PASS** with 31 checks, and every own script passed
-  ([runs/r14_release.rst](runs/r14_release.rst)). No release run of 2.0
-  from an empty build folder has been made. The layout before it, r13,
+  ([runs/r14_release.rst](runs/r14_release.rst)). Run r15 made the release
+  run again in a fresh clone at 63c09bf with an empty build folder: SIGNOFF
+  PASS with 30 checks (`lock` not applicable in that clone's folder, and
+  passed when run alone at 63c09bf), every own script passed, and the views
+  and figures equal r14's ([runs/r15_release.rst](runs/r15_release.rst)).
+  The layout before it, r13,
   failed `crossings` ([runs/r13_layout.rst](runs/r13_layout.rst)).
 - **Release 1.2**, mirror-capable pins (metal-only ECO on release 1.1's
   database, `make signoff-mirror-pins`): not built. Run r12 moved the 672
@@ -138,7 +142,7 @@ The design review, runs/ and doc/releases.rst give the details.
 - r14's SRAM clock pins stand up to 46.0 ps at SS from their flops' mean
   (20.1 ps in release 1.0), and the latest of them sets the insertion delay,
   339.5 ps at SS against the 350 ps limit.
-- The block is 92,199 cells after synthesis (r14), against the plan's
+- The block is 92,199 cells after synthesis (r13 and r15), against the plan's
   50,000. The specification (Size by unit) gives where they go.
 - Four mutants survive, within the bars. Two lost resets of map restore
   selects (map_table.v:81) and the queue read block in the committed restore
